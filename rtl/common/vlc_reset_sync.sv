@@ -1,0 +1,22 @@
+// Reset synchronizer: asynchronous assert, release after two clock edges
+module vlc_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic scan_mode,
+  output logic reset_out_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Test mode hands the reset pin straight to the logic
+  assign reset_out_n = scan_mode ? reset_in_n : stage[1];
+
+endmodule

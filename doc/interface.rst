@@ -131,12 +131,16 @@ reference model implements exactly:
 * one rounding of the exact ``a * b + c``, to nearest with ties to even;
 * a subnormal input is read as a zero of the same sign;
 * a result whose rounded magnitude (with unbounded exponent) lies below
-  2\ :sup:`-126` becomes a zero of its sign, with UF and NX set;
+  2\ :sup:`-126` becomes a zero of its sign, with UF and NX set even when
+  the exact result was representable as a subnormal, and a result that rounds
+  to exactly 2\ :sup:`-126` stays normal with NX only;
 * a result that rounds beyond the largest finite value becomes an infinity,
   with OF and NX set;
-* NV is set for a signalling NaN input, for infinity times zero and for the
-  sum of opposite infinities; every NaN result is 0x7FC00000, and a quiet NaN
-  input gives that result without NV;
+* NV is set for a signalling NaN input, for infinity times zero (a
+  subnormal counts as zero, and NV is set even when the addend is a quiet
+  NaN) and for the sum of opposite infinities; every NaN result is
+  0x7FC00000, and a quiet NaN input gives that result without NV in every
+  other case;
 * an exact zero sum is +0, except that two negative zero terms give -0.
 
 Loads, stores and masks are covered in their own sections. Every operation
@@ -210,7 +214,8 @@ Store port
 Store ``j`` (counted from 0 after a core reset) sends 32 groups on ``st_``,
 in group order, each with ``st_enable`` giving its active elements. A group
 with no active element is sent too, with ``st_enable`` zero. Stores follow
-one another in the order of the STORE operations. The store queue holds 64
+one another in the order of the STORE operations. The data of an element
+whose ``st_enable`` bit is clear is undefined. The store queue holds 64
 groups, two stores, and a store whose lanes run ahead waits until its space
 is free.
 
@@ -239,7 +244,9 @@ without error. An access to any other address ends with ``apb_pslverr`` set
 and read data 0.
 
 The core-side registers are held in the ``clk`` domain and cleared by the core
-reset (``load_overrun`` too). A read takes a snapshot there, which crosses
+reset (``load_overrun`` too). The counters count when a completion word is
+sent, with the ``count_en`` value that the core side holds then; mask
+operations and illegal codes count as operations with no elements. A read takes a snapshot there, which crosses
 back in registers that have no reset.
 
 ``CTRL`` is the control image. After a write to it, and after either reset

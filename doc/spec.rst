@@ -1,0 +1,196 @@
+Trenton-VLC specification
+=========================
+
+Trenton-VLC is a density-time vector lane cluster for a long-vector
+processor, built in ASAP7 for a 900 MHz core clock. Its execution time
+follows the number of active elements of an operation rather than the vector
+length, because each lane packs the active elements of a group into its issue
+slots and skips the rest. The chip holds sixteen cores of eight clusters each,
+so the cluster is a production block that repeats 128 times.
+
+A cluster is a top level (``vlc_cluster``) that queues decoded operations
+from the core's sequencer, holds the mask registers, the load reorder buffer
+and the store queue, and four copies of one hardened lane partition
+(``vlc_lane``). What is seen at the ports and registers is specified in
+:doc:`interface`. This page covers how the design works, its floorplan,
+clocking, power and test structure, and derives its main sizes and margins.
+
+Levels and names
+----------------
+
+============== ============== ============ ========== =================================
+Level          Module         Sign-off     Routing    Notes
+============== ============== ============ ========== =================================
+Lane partition ``vlc_lane``   ``lane``     M1 to M6   hardened, four copies ``u_lane0`` to ``u_lane3``
+Cluster        ``vlc_cluster`` ``cluster`` M1 to M7   holds the lanes as hard macros
+============== ============== ============ ========== =================================
+
+The final revision, which adds masked sum reductions, runs as the variant
+``final`` of each level (``lane-final`` and ``cluster-final``), built from a
+patch that make applies to a copy, inside the outline and pins of the base
+revision.
+
+Clocks and modes
+----------------
+
+============ ========== ================= ================ =======================
+Clock        Port       Mode ``func``     Mode ``shift``   Notes
+============ ========== ================= ================ =======================
+``clk``      ``clk``    1.111 ns          10 ns            core clock, both levels
+``pclk``     ``pclk``   10 ns             10 ns            APB, cluster only, asynchronous to ``clk``
+============ ========== ================= ================ =======================
+
+Uncertainty is 30 ps for setup and 10 ps for hold in every mode. Timing is
+signed off at SS (0.63 V, 100 C), TT and FF with 5% on-chip variation on cells
+and nets, and 10% on the register-file macros, whose Liberty is a single
+typical view. ``func`` holds ``scan_en`` at 0 and ``shift`` holds it at 1.
+At-speed capture is not a mode of this block.
+
+How an operation runs
+---------------------
+
+The sequencer offers an operation on ``seq_``. The top takes it into an
+eight-entry queue, gives it one of sixteen operation numbers and samples
+``CTRL.sat`` with it. Each lane has its own read pointer into the queue, so
+lanes whose masks differ in density drift apart by up to the queue depth. An
+entry retires once all four lanes have taken it.
+
+For each lane the top offers the operation at that lane's pointer on the
+lane's ``op_`` pins and streams the lane the mask bits of its operations, one
+group's nibble a beat, on ``mask_``. Mask operations and illegal codes stop
+at the top: the top writes the lane's 32-bit slice of the mask register
+itself and records the lane as done.
+
+Inside the lane the operation issues one group of four elements at a time,
+reads its sources from the two register banks, and the mask scanner passes
+the active elements of each group to the ``SLOTS`` issue slots. Results are
+written back at their element positions. A compare returns its results to
+the top on ``flag_`` instead, where they are written into the destination
+mask register and forwarded into any mask stream that waits for them. Each
+lane reports the end of each operation on ``done_`` with the operation's
+number, its active-element count and its exception flags. The top collects
+these by number and lane, and sends one completion word a operation, in the
+order the operations were taken.
+
+Loads and stores
+~~~~~~~~~~~~~~~~
+
+Load data returns from the load-store unit into a 128-entry reorder buffer,
+in any order, at the tag that the data's position fixes. The buffer drains in
+tag order, one group a cycle, on one load bus shared by the four lanes, with a
+valid and a ready for each lane. Each drained group returns a credit. A lane
+writes a load group when its bank's write port is free, since the
+arithmetic write-back goes first.
+
+Stores read their source register group by group in each lane and pass the
+groups to the store queue, which puts them in element order and sends them on
+``st_``. The lanes' store buses are gathered onto the queue's one write port
+by an AND-OR chain.
+
+Lane
+----
+
+A lane holds 32 vector registers of 32 elements, 4 KB in four
+``fakeregfile_128x64`` macros. Even registers are bank 0 and odd registers
+bank 1. Each bank is two macros side by side, so one macro row holds a
+128-bit group of four elements and a register is eight rows. The row address
+of group ``g`` of register ``r`` is ``(r >> 1) * 8 + g``. Each bank reads one
+group and writes one group a cycle, and each macro's 64-bit write mask gives
+element-granular writes.
+
+============ ======= ==========================================================
+Stage        Cycle   Work
+============ ======= ==========================================================
+PORT         0       operation taken into the lane's port register
+IS           1       decode, group scoreboard check, read addresses to the banks
+RD           2       macro read, group captured in the staging registers
+SC           3       mask scanner picks up to ``SLOTS`` active elements
+OM           4       compaction multiplexers load each slot's operands
+EX1 to EX4   5 to 8  FP32 multiply-add, or integer add, compare and logic
+XB           9       expansion crossbar, write data and write mask registered
+WR           10      macro write at the end of the cycle
+============ ======= ==========================================================
+
+The scanner holds two staged groups, the current one and the next, so it
+moves between groups and between operations with no lost cycle. Its
+pick-and-update of the remaining mask is the one loop in the lane that must
+close in a single cycle. We keep it to a priority pick over four bits and a
+mask update, and register the one-hot selects in several copies, because
+they fan out over 256 bits of operand multiplexing beside the read buses of
+four macros.
+
+A group with up to ``SLOTS`` active elements takes one cycle and a denser one
+``ceil(active / SLOTS)`` cycles. A group with no active element still takes
+one cycle, which carries the group's end to the flags and the done count.
+With ``SLOTS`` = 2, a lane retires two elements a cycle and the cluster eight.
+
+The ordering rules, the ``op_ready`` rule, the 12-cycle bound and the chained
+rate are given in :doc:`interface`. The lane has no operation queue, so the
+cycle count of the bound starts at the transfer on the lane's pins.
+
+Top units
+---------
+
+=================== =============================================================== ==========================================
+Unit                Work                                                            Storage
+=================== =============================================================== ==========================================
+Sequencer queue     takes operations in order, one read pointer a lane              8 entries in flops
+Operation numbers   16 numbers, allocated at acceptance, freed at completion        flops
+Dispatch            one registered ``op_`` port a lane; executes mask operations    flops
+Mask registers      eight 128-bit registers, pending bits by register, lane, group  1,024 + 256 flops, gated by lane slice
+Mask streams        eight nibbles a lane operation; forwards compare flags          flops
+Load reorder buffer writes at ``ld_tag``, drains in tag order, returns credits      two ``fakeregfile_128x64``, 128 valid flops
+Store queue         places lane groups in element order, sends on ``st_``           two ``fakeregfile_64x64``, enables in flops
+Completion          a table by number and lane; words in order on ``cmp_``          flops
+APB registers       control, status and counters; crossing by request and acknowledge flops
+=================== =============================================================== ==========================================
+
+Sizes
+-----
+
+The register storage is 32 registers x 32 elements x 32 bits = 32 Kbit a
+lane, exactly four 128 x 64 macros. A full vector of 128 elements is 32
+groups of 128 bits, so the 128-entry load buffer holds four full loads in
+flight, and the 64-entry store queue two full stores.
+
+The peak rate is ``SLOTS`` elements a cycle a lane. With ``SLOTS`` = 2 that is
+eight elements a cycle for the cluster, 7.2 Gelement/s at 900 MHz, and the
+goal for a sustained dense workload is 7.6 elements a cycle, 95% of the peak.
+A sparse group takes one cycle whatever its density, so the sparse peak is
+four groups a cycle and its goal 3.8.
+
+Sixteen operation numbers cover the eight queue entries and the operations
+that have left the queue but not completed. A load whose data is slow holds
+its number, so at most fifteen later operations can be accepted behind it.
+
+Clocking, reset and test
+------------------------
+
+One ``clk`` tree at the top drives the four lane clock pins and the top's own
+registers, balanced against the lanes' internal insertion delay (a budget of
+about 200 ps). ``pclk`` has a small tree beside the APB logic. Clock gates are
+the kit's ``ICGx1`` behind a wrapper, with ``scan_en`` on their test enable,
+and every enable includes its domain's synchronous reset.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-flop reset synchronizer in their own domain. Every other register has a
+synchronous reset or none, because ASAP7 has no scan flop with an
+asynchronous reset. The lanes get a registered copy of the core reset.
+
+Each lane has four scan chains. The top adds three chains for its ``clk``
+registers and one for its ``pclk`` registers, and brings all twenty to the
+cluster's ``scan_in`` and ``scan_out``. No chain ends on a synchronizer's
+first stage.
+
+Power grid
+----------
+
+The lane's grid is M1 and M2 rails with M5 and M6 straps, which also cross
+the macros' M4 supply pins. The cluster's grid is an M8 and M9 mesh that
+reaches each lane's M6 straps through stacked vias with only small M7 pads,
+so the M7 tracks stay free for the chip's L2 buses. It is fed at the chip's
+bump pads, each given to sign-off as several points along the straps under
+the pad. The 3% static drop is shared out as 0.75% inside the lane and 2.25%
+for the cluster down to the lane pins, since the drops of the two levels add.
+Macro power for the drop is 4 mW for each 128 x 64 macro and 3 mW for each
+64 x 64.

@@ -206,7 +206,9 @@ writes only the active elements.
 ``ld_ready`` is high whenever the core side is out of reset. A group that
 arrives for a tag that still holds undrained data breaks the credit rule: it
 is dropped, the entry keeps its data, and the sticky bit
-``STATUS.load_overrun`` is set.
+``STATUS.load_overrun`` is set. Only a group that finds its entry occupied is
+caught this way: a group sent early into an entry that has already drained
+is taken as that entry's data.
 
 Store port
 ----------
@@ -240,7 +242,9 @@ An access to an APB-side register completes in its first access cycle
 (``apb_pready`` high with ``apb_penable``). An access to a core-side register
 crosses to the ``clk`` domain and back, and completes after a few ``pclk``
 cycles (at most eight). A write to a read-only register is ignored and ends
-without error. An access to any other address ends with ``apb_pslverr`` set
+without error; for a core-side register it still crosses, so it also ends
+with ``apb_pslverr`` during a core reset. An access to any other address, or
+to an address whose two low bits are not zero, ends with ``apb_pslverr`` set
 and read data 0.
 
 The core-side registers are held in the ``clk`` domain and cleared by the core
@@ -252,6 +256,8 @@ back in registers that have no reset.
 ``CTRL`` is the control image. After a write to it, and after either reset
 ends, the APB side sends the whole image to the core side. ``SYNC.image_busy``
 is set from the write until the core side has acknowledged the image, and
+also during a core reset and after either reset until the image sent again
+has been acknowledged, and
 software that needs an operation to run with the new value waits for it to
 clear. A write made while a transfer is under way is sent after it, so the
 core always ends with the last value written.
@@ -329,7 +335,12 @@ Lane partition
 
 The lane (``vlc_lane``) holds elements ``32k`` to ``32k+31`` of every vector
 register for lane ``k``. Its pins are all on its north edge, and every pin is
-registered inside the lane and at the top.
+registered inside the lane and at the top. The one exception is the ready
+of the two buses whose sender holds a queue, ``store_ready`` into the lane
+and ``load_ready`` into the top: the sender acts on the receiver's registered
+ready in the same cycle, because a second register would let a group be sent
+twice. The receiver counts a transfer in the current cycle as certain when it
+computes its next ready, so it never needs the valid pin combinationally.
 
 =================== ===== ==== ==============================================
 Pin                 Width Dir  Use
@@ -375,7 +386,7 @@ Pin                 Width Dir  Use
 **Mask stream.** For every operation that it sends a lane, the top sends
 eight mask nibbles on ``mask_``, one for each group in order, and an
 operation without a mask gets ``1111`` each time. Nibbles run ahead of the
-lane's issue as far as its small buffer allows.
+lane's issue as far as its buffer of eight nibbles allows.
 
 **op_ready.** ``op_ready`` is high only when an operation taken in that cycle
 will issue its first group in the next cycle. The lane registers the offered
@@ -414,6 +425,9 @@ operation ends with one ``done_`` beat. ``done_`` and ``flag_`` have no
 backpressure, and ``done_`` beats may come out of operation order because a
 load waits for its data.
 
-**Loads and stores in the lane.** A lane takes load groups only for load
+**Loads and stores in the lane.** A lane keeps up to sixteen load groups
+that it has issued and not yet received, and three received groups waiting
+for a write port. A group with no active element still takes its load group
+and writes nothing. A lane takes load groups only for load
 operations that it has issued, in order, eight a load. A store sends its
 eight groups on ``store_`` in order, each when ``store_ready`` allows.

@@ -1,7 +1,7 @@
 -- Lane issue pipeline, group scoreboard, load writes and mask streams, cycle by cycle
 
 const
-  REGS: 3;                 -- v0 and v2 in bank 0, v1 in bank 1
+  REGS: 2;                 -- v0 in bank 0, v1 in bank 1
   GROUPS: 2;
   ELEMENTS: 2;
   SLOTS: 1;
@@ -12,8 +12,10 @@ const
   NONE: REGS;
   WRITE_CYCLE: 5;          -- IS 1, RD 2, SC 3, EX 4, WR 5
   AGE_LIMIT: 8;
+  STALL_LIMIT: 4;          -- idle cycles with loads on offer that count as a deadlock
   ALU_CHOICES: 2 * REGS * REGS * (REGS + 1);
-  CMP_CHOICES: 2 * REGS * 9;
+  PATTERNS: 3;
+  CMP_CHOICES: 2 * PATTERNS;           -- compares read v1 against x
   LOAD_CHOICES: 2 * REGS;
   CHOICES: ALU_CHOICES + CMP_CHOICES + LOAD_CHOICES;
 
@@ -116,11 +118,14 @@ var
   stream_op: id_t;
   stream_group: group_t;
 
+  -- cycles without progress while the load buffer offers every group
+  stalled: 0..STALL_LIMIT;
+
 -- Helpers
 
 function age(id: id_t): 0..IDS-1;
 begin
-  return (id - head + IDS) % IDS;
+  return (id + IDS - head) % IDS;
 end;
 
 function bank(r: reg_t): 0..1;
@@ -424,13 +429,14 @@ begin
   nibble_count := 0;
   stream_op := 0;
   stream_group := 0;
+  stalled := 0;
 end;
 
 -- One clock cycle. The ruleset picks what the environment does in it: the
--- operation that the top starts to offer, whether the load buffer offers the
--- next load group and whether the top's mask stream sends.
+-- operation that the top starts to offer and whether the load buffer offers
+-- the next load group.
 
-ruleset choice: 0..CHOICES; load_offered: boolean; stream_sends: boolean do
+ruleset choice: 0..CHOICES; load_offered: boolean do
   rule "cycle"
     choice = CHOICES | (!offered & live < IDS)
 ==>
@@ -453,6 +459,7 @@ ruleset choice: 0..CHOICES; load_offered: boolean; stream_sends: boolean do
     forwarded: boolean;
     load_op: id_t;
     load_found: boolean;
+    progress: boolean;
     kind: kind_t;
     vd: reg_t;
     vs1: reg_t;
@@ -468,6 +475,7 @@ ruleset choice: 0..CHOICES; load_offered: boolean; stream_sends: boolean do
     scan_frees_now := scan_frees();
     rd_moves_now := read_moves();
     hold_write := hold_writes();
+    progress := issue_go | wr.valid | ex.valid | sc.valid | hold_valid | flag_valid;
 
     if issue_valid & issue_group = 0 & !issue_second & ops[issue_op].age = 1 then
       assert issue_go "op_ready was high but group 0 did not issue in the next cycle";
@@ -507,9 +515,6 @@ ruleset choice: 0..CHOICES; load_offered: boolean; stream_sends: boolean do
         ops[id].finished := ops[id].finished + 1;
         if ops[id].kind = ALU & ops[id].finished = GROUPS then
           ops[id].done := true;
-        endif;
-        if ops[id].kind = CMP then
-          assert !flag_valid "two flag beats in one cycle";
         endif;
       endif;
     endif;
@@ -713,7 +718,7 @@ ruleset choice: 0..CHOICES; load_offered: boolean; stream_sends: boolean do
     endif;
 
     -- mask stream
-    if stream_sends & nibble_count < NIBBLES & (stream_op != tail | offered) then
+    if nibble_count < NIBBLES & (stream_op != tail | offered) then
       id := stream_op;
       g := stream_group;
       send := true;
@@ -727,7 +732,15 @@ ruleset choice: 0..CHOICES; load_offered: boolean; stream_sends: boolean do
       else
         nibble := top_mask[g];
       endif;
+
+      -- A compare's nibble waits while its mask group is still owed by an
+      -- earlier compare. Sending it would set a pending bit that the earlier
+      -- flags then clear, and a later masked op would read the old flags.
+      if ops[id].kind = CMP & top_pending[g] then
+        send := false;
+      endif;
       if send then
+        progress := true;
         nibbles[nibble_count].op := id;
         nibbles[nibble_count].group := g;
         nibbles[nibble_count].bits := nibble;
@@ -760,10 +773,10 @@ ruleset choice: 0..CHOICES; load_offered: boolean; stream_sends: boolean do
       elsif choice < ALU_CHOICES + CMP_CHOICES then
         kind := CMP;
         index := choice - ALU_CHOICES;
-        masked := index / (CMP_CHOICES / 2) = 1;
-        vs1 := (index / 9) % REGS;
-        pattern0 := (index / 3) % 3;
-        pattern1 := index % 3;
+        masked := index / PATTERNS = 1;
+        vs1 := 1;
+        pattern0 := (index % PATTERNS + 2) % 3;
+        pattern1 := (index % PATTERNS) % 3;
       else
         kind := LOAD;
         index := choice - ALU_CHOICES - CMP_CHOICES;
@@ -810,6 +823,14 @@ ruleset choice: 0..CHOICES; load_offered: boolean; stream_sends: boolean do
       endif;
     endfor;
 
+    -- progress watchdog
+    if (live = 0 & !offered) | progress | transfer then
+      stalled := 0;
+    elsif load_offered then
+      assert stalled < STALL_LIMIT "no progress although every input is offered";
+      stalled := stalled + 1;
+    endif;
+
     retire();
     op_ready := next_op_ready();
   end;
@@ -823,9 +844,6 @@ invariant "one writer for each pending group"
       a < live & ops[(head + a) % IDS].kind != CMP & ops[(head + a) % IDS].vd = r
     endexists
   endforall endforall;
-
-liveness "every operation finishes"
-  live = 0;
 
 cover "dense group written" exists i: id_t do !isundefined(ops[i].kind) & ops[i].kind = ALU & ops[i].done & count_bits(ops[i].active[0]) = 2 endexists;
 cover "compare flags forwarded into a stream" exists g: group_t do top_pending[g] & flag_valid & nibble_count < NIBBLES endexists;

@@ -211,7 +211,8 @@ invariant "credits and entries add up"
   broken | sent_count() = held_count() + (bus_valid ? 1 : 0) + credits_in_flight;
 
 liveness "buffer and lanes drain"
-  broken | (held_count() = 0 & !bus_valid & credits_in_flight = 0 & lane_loads[0] = 0 & lane_loads[1] = 0);
+  broken | (held_count() = 0 & !bus_valid & credits_in_flight = 0
+            & forall k: lane_t do lane_loads[k] = 0 endforall);
 
 cover "credit-breaking group dropped" !CREDIT_BREAK | overrun;
 cover "credit-breaking group taken as data" !CREDIT_BREAK | (wrong_data & !overrun);

@@ -10,8 +10,10 @@ module vlc_alu_add #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  logic [WIDTH-1:0] generate_bits [LEVELS+1];
-  logic [WIDTH-1:0] propagate_bits [LEVELS+1];
+  // The prefix levels are kept because the generic ABC pass inside synth folds them
+  // into a ripple, which full-adder extraction then freezes into slow adder cells.
+  (* keep *) logic [WIDTH-1:0] generate_bits [LEVELS+1];
+  (* keep *) logic [WIDTH-1:0] propagate_bits [LEVELS+1];
   logic [WIDTH-1:0] half_sum;
 
   assign half_sum = x ^ y;

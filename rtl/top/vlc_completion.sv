@@ -106,8 +106,10 @@ module vlc_completion
 
       // A lane reports each number once
       always_ff @(posedge clk) begin
-        assert (!core_rst_n || !(lane_beat || top_beat) || !done);
-        assert (!core_rst_n || !(lane_beat && top_beat));
+        if (core_rst_n) begin
+          assert (!(lane_beat || top_beat) || !done);
+          assert (!(lane_beat && top_beat));
+        end
       end
     end
 

@@ -44,8 +44,7 @@ module vlc_mask_unit
   input  logic [LANES-1:0][3:0]           flag_bits
 );
 
-  // Each lane's slices side by side, register r in bits 32r+31:32r
-  logic [LANES-1:0][32*MREGS-1:0] lane_mask;
+  logic [31:0] mask_slice [LANES][MREGS];
 
   // Flag beats, registered on arrival
   logic [LANES-1:0] flag_valid_q;
@@ -73,12 +72,14 @@ module vlc_mask_unit
   logic [LANES-1:0][2:0] out_group;
   logic [LANES-1:0] compare_leaving;
 
-  // Mask op results, one slice per lane
+  // Mask op results and slice writes, one slice per lane
   logic [LANES-1:0] exec_write;
   logic [LANES-1:0][31:0] exec_result;
+  logic [LANES-1:0][31:0] write_data;
+  logic [LANES-1:0][31:0] write_bits;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic [32*MREGS-1:0] slices;
+    logic [31:0] stream_slice;
     logic [GROUPS*MREGS-1:0] pending;
     logic [MREGS-1:0] pending_any;
     logic [2:0] group;
@@ -90,8 +91,6 @@ module vlc_mask_unit
     logic destination_busy;
     logic start_blocked;
     logic produce;
-
-    assign slices = lane_mask[k];
 
     // Pending bits, one a register group
     always_ff @(posedge clk) begin
@@ -115,12 +114,15 @@ module vlc_mask_unit
 
     // Every flag beat answers a nibble that left, and a bit is never set twice
     always_ff @(posedge clk) begin
-      assert (!core_rst_n || !flag_valid_q[k] || pending[{flag_mreg_q[k], flag_group_q[k]}]);
-      assert (!core_rst_n || !compare_leaving[k] || !pending[{out_md[k], out_group[k]}]);
+      if (core_rst_n) begin
+        assert (!flag_valid_q[k] || pending[{flag_mreg_q[k], flag_group_q[k]}]);
+        assert (!compare_leaving[k] || !pending[{out_md[k], out_group[k]}]);
+      end
     end
 
     // Nibble for the current group
-    assign stored_nibble = slices[{stream_mreg[k], group, 2'b00} +: 4];
+    assign stream_slice = mask_slice[k][stream_mreg[k]];
+    assign stored_nibble = stream_slice[{group, 2'b00} +: 4];
     assign nibble_pending = pending[{stream_mreg[k], group}];
     assign forward_hit = flag_valid_q[k] && flag_mreg_q[k] == stream_mreg[k] && flag_group_q[k] == group;
     assign nibble_ready = !stream_masked[k] || !nibble_pending || forward_hit;
@@ -173,18 +175,19 @@ module vlc_mask_unit
 
     // Mask ops and illegal codes
     // They also wait while a compare nibble sits in the output register, for
-    // the same reason as a compare start.
+    // the same reason as a compare start, and while a flag beat is being
+    // written, because both share the lane's slice write path.
     logic exec_mask_op;
     logic exec_blocked;
     logic [31:0] operand_a;
     logic [31:0] operand_b;
 
     assign exec_mask_op = is_mask_op(exec_code[k]);
-    assign operand_a = slices[{exec_ma[k], 5'b00000} +: 32];
-    assign operand_b = slices[{exec_mb[k], 5'b00000} +: 32];
+    assign operand_a = mask_slice[k][exec_ma[k]];
+    assign operand_b = mask_slice[k][exec_mb[k]];
 
     always_comb begin
-      exec_blocked = mask_valid[k] && out_compare[k];
+      exec_blocked = (mask_valid[k] && out_compare[k]) || flag_valid_q[k];
       if (exec_mask_op) begin
         if (pending_any[exec_md[k]]) begin
           exec_blocked = 1'b1;
@@ -211,6 +214,30 @@ module vlc_mask_unit
       endcase
     end
 
+    // Write data and bit mask, shared by the lane's eight slices. Reset and a
+    // mask op write the whole slice and a flag beat one nibble, so the reset
+    // costs no gate in the slices themselves.
+    logic [31:0] lane_write_data;
+    logic [31:0] lane_write_bits;
+
+    always_comb begin
+      if (!core_rst_n) begin
+        lane_write_data = '0;
+        lane_write_bits = '1;
+      end else if (exec_write[k]) begin
+        lane_write_data = exec_result[k];
+        lane_write_bits = '1;
+      end else begin
+        lane_write_data = {GROUPS{flag_bits_q[k]}};
+        for (int g = 0; g < GROUPS; g++) begin
+          lane_write_bits[4 * g +: 4] = {4{flag_group_q[k] == 3'(g)}};
+        end
+      end
+    end
+
+    assign write_data[k] = lane_write_data;
+    assign write_bits[k] = lane_write_bits;
+
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         top_done_valid[k] <= 1'b0;
@@ -225,6 +252,8 @@ module vlc_mask_unit
   end
 
   // Mask register slices, one clock gate each
+  // The gate opens a slice only for its own reset, mask op or flag beat, so
+  // the merge below needs no register decode of its own.
   for (genvar r = 0; r < MREGS; r++) begin : g_register
     for (genvar k = 0; k < LANES; k++) begin : g_slice
       logic slice_clk;
@@ -243,20 +272,11 @@ module vlc_mask_unit
       );
 
       always_ff @(posedge slice_clk) begin
-        if (!core_rst_n) begin
-          slice <= '0;
-        end else if (write_exec) begin
-          slice <= exec_result[k];
-        end else if (write_flag) begin
-          slice[{flag_group_q[k], 2'b00} +: 4] <= flag_bits_q[k];
-        end
+        slice <= (slice & ~write_bits[k]) | (write_data[k] & write_bits[k]);
       end
 
-      assign lane_mask[k][32 * r +: 32] = slice;
+      assign mask_slice[k][r] = slice;
 
-      always_ff @(posedge clk) begin
-        assert (!core_rst_n || !(write_exec && write_flag));
-      end
     end
   end
 

@@ -240,16 +240,20 @@ module vlc_sequencer
 
     // Pointer handshakes
     always_ff @(posedge clk) begin
-      assert (!core_rst_n || !exec_advance[k] || exec_valid[k]);
-      assert (!core_rst_n || !stream_advance[k] || (stream_valid[k] && stream_lane_op[k]));
+      if (core_rst_n) begin
+        assert (!exec_advance[k] || exec_valid[k]);
+        assert (!stream_advance[k] || (stream_valid[k] && stream_lane_op[k]));
+      end
     end
   end
 
   // Number accounting
   always_ff @(posedge clk) begin
-    assert (!core_rst_n || in_flight <= (TAG_BITS + 1)'(NUMBERS));
-    assert (!core_rst_n || !number_free || in_flight != '0);
-    assert (!core_rst_n || occupancy <= POINTER_BITS'(QUEUE_DEPTH));
+    if (core_rst_n) begin
+      assert (in_flight <= (TAG_BITS + 1)'(NUMBERS));
+      assert (!number_free || in_flight != '0);
+      assert (occupancy <= POINTER_BITS'(QUEUE_DEPTH));
+    end
   end
 
 endmodule

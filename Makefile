@@ -9,7 +9,7 @@ RTL := $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci lint function mutants early floorplan-check model signoff clean
+.PHONY: all ci lint function mutants early model-unit clean
 
 all: lint
 
@@ -25,6 +25,24 @@ function:
 mutants:
 	signoff run signoff/lane.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-lane
 	signoff run signoff/cluster.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-cluster
+
+# Constraints and taps of both levels, before routing
+LANE_PLACED := build/flow/lane/results/asap7/lane/base/3_3_place_gp.odb
+CLUSTER_NETLIST := build/flow/cluster/results/asap7/cluster/base/1_2_yosys.v
+
+early: ci-lane-place cluster-synth
+	signoff run signoff/lane.toml --early $(LANE_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early-lane
+	signoff run signoff/cluster.toml --early $(CLUSTER_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/early-cluster
+
+# Reference model self-test
+model-unit:
+	$(MAKE) -C tests/unit/model
+
+# Continuous integration
+ci:
+	signoff run signoff/lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-lane
+	signoff run signoff/cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
+	$(MAKE) early
 
 -include flow/flow.mk
 -include model/murphi/model.mk

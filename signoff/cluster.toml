@@ -3,19 +3,17 @@ design = "designs/cluster.json"
 patience = 4
 
 [files]
-synth = "build/flow/cluster/results/asap7/vlc_cluster/base/1_synth.v"
-odb = "build/flow/cluster/results/asap7/vlc_cluster/base/6_final.odb"
-gds = "build/flow/cluster/results/asap7/vlc_cluster/base/6_final.gds"
+synth = "build/flow/cluster/results/asap7/cluster/base/1_2_yosys.v"
+odb = "build/flow/cluster/results/asap7/cluster/base/6_final.odb"
+gds = "build/flow/cluster/results/asap7/cluster/base/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster.sdc"]
-vars = { SIGNOFF_MODE_NAME = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cluster.sdc"]
-vars = { SIGNOFF_MODE_NAME = "shift" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -28,7 +26,7 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "vlc_lane"
 lef = "build/flow/lane/views/vlc_lane.lef"
-gds = "build/flow/lane/results/asap7/vlc_lane/base/6_final.gds"
+gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
 lib = { slow = "build/flow/lane/views/vlc_lane_slow.lib", fast = "build/flow/lane/views/vlc_lane_fast.lib", typical = "build/flow/lane/views/vlc_lane_typical.lib" }
 report = "build/signoff/lane/report.json"
 

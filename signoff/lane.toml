@@ -3,19 +3,35 @@ design = "designs/lane.json"
 patience = 2
 
 [files]
-synth = "build/flow/lane/results/asap7/vlc_lane/base/1_synth.v"
-odb = "build/flow/lane/results/asap7/vlc_lane/base/6_final.odb"
-gds = "build/flow/lane/results/asap7/vlc_lane/base/6_final.gds"
+synth = "build/flow/lane/results/asap7/lane/base/1_2_yosys.v"
+odb = "build/flow/lane/results/asap7/lane/base/6_final.odb"
+gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/lane.sdc"]
-vars = { SIGNOFF_MODE_NAME = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lane.sdc"]
-vars = { SIGNOFF_MODE_NAME = "shift" }
+
+# Lane budgets: every pin is registered at the top within about 200 um of wire
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -26,3 +42,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+# The top's store queue macro, for the cluster bench that tests the lane in place
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]

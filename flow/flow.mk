@@ -1,0 +1,156 @@
+# Physical flow targets for the lane and the cluster (OpenROAD-flow-scripts)
+#
+# Each stage keeps its database under build/flow and leaves a stamp named by the hash of
+# its inputs' content, so a stage reruns when an input changes and never because of a date.
+
+FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK := $(FLOW_REPO)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+
+# DFFHQx4 has no scan twin. The platform sets this list, so it must come from make's command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_CORES := 4
+
+flow_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | sha256sum))
+flow_text_hash = $(firstword $(shell echo '$(1)' | sha256sum))
+
+RTL_COMMON := rtl/common/vlc_pkg.sv $(filter-out rtl/common/vlc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+# The lane comes in as a black box from its Liberty view, so its sources stay out.
+CLUSTER_RTL ?= $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+
+orfs = env -u SIGNOFF_MODE -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  VERILOG_FILES='$(addprefix $(FLOW_REPO)/,$(2))'
+
+# Lane
+LANE_WORK := $(FLOW_WORK)/lane
+LANE_RESULTS := $(LANE_WORK)/results/asap7/lane/base
+LANE_ORFS = $(call orfs,lane,$(LANE_RTL))
+
+LANE_SYNTH_HASH := $(call flow_text_hash,$(call flow_hash,$(LANE_RTL) constraints/lane.sdc flow/lane/config.mk) $(LANE_RTL) $(FLOW_DONT_USE))
+LANE_FLOORPLAN_HASH := $(call flow_text_hash,$(LANE_SYNTH_HASH) $(call flow_hash,flow/scripts/lane_macros.tcl flow/scripts/keep_out.tcl flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.tcl flow/scripts/scan_replace.tcl))
+LANE_GLOBAL_HASH := $(call flow_text_hash,$(LANE_FLOORPLAN_HASH) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
+LANE_PLACE_HASH := $(LANE_GLOBAL_HASH)
+
+LANE_STAMPS := $(LANE_WORK)/stamps
+
+$(LANE_STAMPS)/synth-$(LANE_SYNTH_HASH):
+	ls $(LANE_RTL) constraints/lane.sdc >/dev/null
+	mkdir -p $(LANE_STAMPS)
+	rm -f $(LANE_STAMPS)/*
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_HASH): $(LANE_STAMPS)/synth-$(LANE_SYNTH_HASH)
+	rm -f $(LANE_STAMPS)/floorplan-* $(LANE_STAMPS)/global-* $(LANE_STAMPS)/place-*
+	$(LANE_ORFS) do-floorplan
+	touch $@
+
+$(LANE_STAMPS)/global-$(LANE_GLOBAL_HASH): $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_HASH)
+	rm -f $(LANE_STAMPS)/global-* $(LANE_STAMPS)/place-*
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(LANE_STAMPS)/place-$(LANE_PLACE_HASH): $(LANE_STAMPS)/global-$(LANE_GLOBAL_HASH)
+	rm -f $(LANE_STAMPS)/place-*
+	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place
+lane-synth: $(LANE_STAMPS)/synth-$(LANE_SYNTH_HASH)
+lane-floorplan: $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_HASH)
+lane-global-place: $(LANE_STAMPS)/global-$(LANE_GLOBAL_HASH)
+lane-place: $(LANE_STAMPS)/place-$(LANE_PLACE_HASH)
+
+# Lane views for the cluster, one corner a session, from the placed lane for now
+LANE_VIEWS := $(LANE_WORK)/views
+LANE_VIEW_SOURCE ?= 3_place
+LANE_VIEWS_HASH := $(call flow_text_hash,$(LANE_PLACE_HASH) $(LANE_VIEW_SOURCE) $(call flow_hash,flow/scripts/lane_views.tcl))
+
+$(LANE_STAMPS)/views-$(LANE_VIEWS_HASH): $(LANE_STAMPS)/place-$(LANE_PLACE_HASH)
+	rm -f $(LANE_STAMPS)/views-*
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow fast; do \
+	  $(LANE_ORFS) run CORNERS=$$corner LANE_VIEWS=1 VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
+	    VIEW_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/lane_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	touch $@
+
+.PHONY: lane-views
+lane-views: $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
+
+# Cluster
+CLUSTER_WORK := $(FLOW_WORK)/cluster
+CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/cluster/base
+CLUSTER_ORFS = $(call orfs,cluster,$(CLUSTER_RTL))
+CLUSTER_STAMPS := $(CLUSTER_WORK)/stamps
+
+CLUSTER_SYNTH_HASH := $(call flow_text_hash,$(LANE_VIEWS_HASH) $(call flow_hash,$(CLUSTER_RTL) constraints/cluster.sdc flow/cluster/config.mk) $(CLUSTER_RTL) $(FLOW_DONT_USE))
+CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
+CLUSTER_PLACE_HASH := $(call flow_text_hash,$(CLUSTER_FLOORPLAN_HASH) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
+
+$(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
+	ls $(CLUSTER_RTL) constraints/cluster.sdc >/dev/null
+	mkdir -p $(CLUSTER_STAMPS)
+	rm -f $(CLUSTER_STAMPS)/*
+	$(CLUSTER_ORFS) clean_synth
+	$(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(CLUSTER_STAMPS)/floorplan-$(CLUSTER_FLOORPLAN_HASH): $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH)
+	rm -f $(CLUSTER_STAMPS)/floorplan-* $(CLUSTER_STAMPS)/place-*
+	$(CLUSTER_ORFS) do-floorplan
+	touch $@
+
+$(CLUSTER_STAMPS)/place-$(CLUSTER_PLACE_HASH): $(CLUSTER_STAMPS)/floorplan-$(CLUSTER_FLOORPLAN_HASH)
+	rm -f $(CLUSTER_STAMPS)/place-*
+	$(CLUSTER_ORFS) do-place
+	touch $@
+
+.PHONY: cluster-synth cluster-floorplan cluster-place
+cluster-synth: $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH)
+cluster-floorplan: $(CLUSTER_STAMPS)/floorplan-$(CLUSTER_FLOORPLAN_HASH)
+cluster-place: $(CLUSTER_STAMPS)/place-$(CLUSTER_PLACE_HASH)
+
+# Checks and reports on a placed level
+# A check must fail on the bad floorplan under tests/cases, and must say why.
+flow_run = $(1) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2)$(if $(5),_$(5)) CHECK_ODB=$(3) $(4)
+
+define flow_checks
+	$(call flow_run,$(1),check_floorplan,$(2),$(4))
+	$(call flow_run,$(1),vt_mix,$(2))
+	if $(call flow_run,$(1),check_floorplan,$(2),CHECK_CASE=$(FLOW_REPO)/tests/cases/floorplan_bad.tcl $(4),bad) \
+	  > $(3)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed the bad floorplan"; exit 1; fi
+	grep -q "check_floorplan: [0-9]* failures" $(3)/check_floorplan_bad.log
+endef
+
+.PHONY: lane-check cluster-check lane-report cluster-report
+lane-check: lane-place
+	$(call flow_checks,$(LANE_ORFS),$(LANE_RESULTS)/3_place.odb,$(LANE_WORK))
+
+cluster-check: cluster-place
+	$(call flow_checks,$(CLUSTER_ORFS),$(CLUSTER_RESULTS)/3_place.odb,$(CLUSTER_WORK))
+
+lane-report: lane-place
+	$(call flow_run,$(LANE_ORFS),report_paths,$(LANE_RESULTS)/3_place.odb,SIGNOFF_MODE=func)
+	$(call flow_run,$(LANE_ORFS),layout_image,$(LANE_RESULTS)/3_place.odb,IMAGE=$(FLOW_WORK)/lane_place.png)
+
+cluster-report: cluster-place
+	$(call flow_run,$(CLUSTER_ORFS),report_paths,$(CLUSTER_RESULTS)/3_place.odb,SIGNOFF_MODE=func)
+	$(call flow_run,$(CLUSTER_ORFS),layout_image,$(CLUSTER_RESULTS)/3_place.odb,IMAGE=$(FLOW_WORK)/cluster_place.png)
+
+# CI: the lane through global placement, then its constraints, macros, supplies and floorplan
+.PHONY: ci-lane-place
+ci-lane-place: lane-global-place
+	$(call flow_run,$(LANE_ORFS),ci_checks,$(LANE_RESULTS)/3_3_place_gp.odb) > $(LANE_WORK)/ci_checks.log 2>&1 \
+	  || { tail -20 $(LANE_WORK)/ci_checks.log; exit 1; }
+	if sed -n '/ci_checks: sdc begin/,/ci_checks: check_setup end/p' $(LANE_WORK)/ci_checks.log \
+	  | grep -E 'WARNING|Warning|ERROR|Error'; then \
+	  echo "ci-lane-place: the constraints or check_setup gave the warnings above"; exit 1; fi
+	grep -q "ci_checks: pass" $(LANE_WORK)/ci_checks.log
+	$(call flow_checks,$(LANE_ORFS),$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_WORK),CHECK_STAGE=global)

@@ -1,0 +1,76 @@
+# Cluster floorplan: register files in two columns at the west end, lanes in a row under the strip
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc instances_of {block master_name count} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "cluster_macros: found [llength $found] $master_name instances, expected $count"
+  }
+  return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
+}
+
+# Distances in microns, rounded to whole sites from the core's west edge
+proc site_x {microns} {
+  global core dbu site_width
+  set sites [expr {round($microns * $dbu / $site_width)}]
+  return [expr {[$core xMin] + $sites * $site_width}]
+}
+
+proc place {inst x y orientation} {
+  global dbu
+  place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set load_macros [instances_of $block fakeregfile_128x64 2]
+set store_macros [instances_of $block fakeregfile_64x64 2]
+set lanes [instances_of $block vlc_lane 4]
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_top [expr {[$core yMin] + [$lane_master getHeight]}]
+
+# Register file columns
+# Both columns hang from the strip, so that no macro pin is more than about 70 um from the
+# logic that it talks to. Each column has a logic channel on its pin side: 12 um after the
+# load buffer, 14 um after the store queue, where the buffers of both pairs sit. Pins are
+# on the macro's west edge, so each macro is mirrored to face east.
+set load_x [$core xMin]
+set load_width [[[lindex $load_macros 0] getMaster] getWidth]
+set store_x [site_x [expr {($load_x + $load_width - [$core xMin]) / double($dbu) + 12.0}]]
+set store_width [[[lindex $store_macros 0] getMaster] getWidth]
+set lane_x [site_x [expr {($store_x + $store_width - [$core xMin]) / double($dbu) + 14.0}]]
+set stack_gap [expr {round(1.08 * $dbu)}]
+
+foreach {column x} [list $load_macros $load_x $store_macros $store_x] {
+  set y $lane_top
+  foreach macro $column {
+    set y [expr {$y - [[$macro getMaster] getHeight]}]
+    place $macro $x $y MY
+    set y [expr {$y - $stack_gap}]
+  }
+}
+
+# Lanes, pins up into the strip
+# The row halos of both neighbours cover each channel, so no rows are left in it.
+set channel [expr {[site_x 5.0] - [$core xMin]}]
+set x $lane_x
+foreach lane $lanes {
+  place $lane $x [$core yMin] R0
+  set x [expr {$x + [$lane_master getWidth] + $channel}]
+}
+set lane_right [[[lindex $lanes end] getBBox] xMax]
+if {$lane_right > [$core xMax]} {
+  error "cluster_macros: the lanes end at [expr {$lane_right / double($dbu)}] um, beyond the core"
+}
+if {2 * $::env(MACRO_ROWS_HALO_X) * $dbu < $channel} {
+  error "cluster_macros: MACRO_ROWS_HALO_X leaves rows in the [expr {$channel / double($dbu)}] um lane channels"
+}

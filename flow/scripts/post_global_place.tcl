@@ -1,0 +1,3 @@
+# After global placement: scan chains, then supplies for the cells added since the grid
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect

@@ -113,7 +113,10 @@ Code   Name      Result for each active element ``i``
 0x24   MANDN     ``md = ma & ~mb``
 ====== ========= ==========================================================
 
-The compares write ``md`` from ``vd[2:0]``. The mask operations (0x20 to
+The compares write ``md`` from ``vd[2:0]``. Fields that an operation does
+not use are ignored: ``vd[4:3]`` of compares and mask operations, the upper
+bits of ``ma`` and ``mb``, ``vs1[4:2]`` of MSETW, ``masked`` of mask
+operations, ``sel`` of FMA, FMAS, LOAD and STORE, and the reserved bits. The mask operations (0x20 to
 0x24) take no mask, are carried out by the top and never reach a lane. Any
 other code is illegal: it changes nothing and completes with the ``illegal``
 bit set. Codes 0x0C and 0x0D are reserved for the reductions of the final
@@ -281,7 +284,10 @@ two-flop synchronizer and to abandon any transfer that it had under way,
 which is what sets its minimum length. No port accepts a transfer while the
 logic behind it is in reset: during the core reset ``seq_ready`` and
 ``ld_ready`` are low and ``cmp_valid``, ``st_valid`` and ``ld_credit`` are
-low; during the APB reset ``apb_pready`` is low.
+low; during the APB reset ``apb_pready`` is low. Because each reset is released
+through two synchronizer flops, these ports stay as in reset for two edges of
+their clock after the reset pin rises (``scan_mode`` passes the pin straight
+through).
 
 **Core reset alone.** Queued and in-flight operations, loads and stores are
 lost, and the load-store unit starts again from 128 credits and from load and

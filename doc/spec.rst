@@ -194,3 +194,98 @@ the pad. The 3% static drop is shared out as 0.75% inside the lane and 2.25%
 for the cluster down to the lane pins, since the drops of the two levels add.
 Macro power for the drop is 4 mW for each 128 x 64 macro and 3 mW for each
 64 x 64.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane's outline is 83.16 x 162 um. The trial synthesis gave 4,316 um2 of
+standard cells besides the macros. With 12% more for taps, repair buffers and
+the clock tree we expect about 5,200 um2 after routing, which at the plan's
+44% needs 11,820 um2 of core beside the 1,124 um2 of the four macros. The
+final revision's 8% more logic then lands at about 48%.
+
+The two banks stand as two columns at the west and east edges of the lane,
+two macros each, with their pins (on M4, on the macros' long edge) facing the
+centre. The staging registers, the scanner and the compaction multiplexers
+sit between the two pin edges, the slots below them, and the port registers
+along the north edge, where every signal pin of the lane is placed. The slot
+region is where the final revision's logic lands, which is why the lane is
+sized at 44% now.
+
+Utilization is measured by our own script as standard-cell area (taps,
+buffers and clock cells in, fill and decap out) over core area less macro
+area. Sign-off's own figure counts the macros too and reads about six points
+higher.
+
+Cluster
+~~~~~~~
+
+The cluster is a 2:1 rectangle. A north strip spans the whole width and holds
+the sequencer queue, dispatch, mask registers, completion and APB near its
+centre, under the ``seq_``, ``cmp_`` and ``apb_`` pins on the north edge. A
+west column holds the load buffer and store queue macros, pins facing east,
+beside the ``ld_`` and ``st_`` pins on the west edge. The four lanes stand in
+one row below the strip, east of the column, with channels of at most 10 um,
+so that every lane bus runs straight up into the strip and none crosses a
+lane. The channels carry only the clock and power. A third of the M7 tracks is
+held for the chip's L2 buses passing overhead.
+
+The strip's height comes from its horizontal tracks. M4 and M6 give about 36
+tracks a micron, of which the global router keeps a quarter, so about 27 are
+usable. The busiest section, beside the centre, carries the shared load bus,
+the store chain and two lanes' ``op_``, ``mask_``, ``flag_`` and ``done_``
+buses, about 520 wires, which needs about 19 um of the strip. The rest of the
+strip's 30 um holds the top's rows of logic.
+
+Timing budgets
+--------------
+
+The cluster's port budgets are the specification's: 450 ps for ``seq_`` and
+``cmp_``, 580 ps for ``ld_`` and ``st_``, 4 ns for ``apb_`` on ``pclk``, and 40%
+of the clock for every port in the ``shift`` mode. Every port is driven by
+``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. Budgets count from the mean
+clock arrival at the registers.
+
+The lane's own budget is 350 ps in and out in ``func``. Every lane pin is
+registered at the top, at most about 200 um of wire from the pin. At the slow
+corner a register's clock-to-output is about 90 ps and 200 um of wire buffered
+in four stages about 185 ps, 290 ps with the 5% derates, and 50 ps is allowed
+for skew against the lane's mean arrival. The lane keeps at least 730 ps of
+the 1.111 ns for its own side, where every input goes straight to a register.
+
+The ``clk`` and ``pclk`` crossings are bounded with ``set_max_delay
+-ignore_clock_latency`` at one ``clk`` period, with ``set_false_path -hold``,
+and the asynchronous resets alike. Every other exception in the constraints
+carries its reason beside it.
+
+Verification
+------------
+
+The reference model (``model/``) executes operations one at a time, element
+by element, from this specification. It gives the testbench its expected
+completion words, store beats and counters. Its FP32 multiply-add is checked
+against vectors computed with exact rational arithmetic.
+
+The self-checking cluster testbench (``tb/``) has eleven runs, each ending in
+``BENCH PASS`` or ``BENCH FAIL``:
+
+================== ===========================================================
+Run                Covers
+================== ===========================================================
+``workload``       sustained dense and sparse workloads, their rates, power activity
+``random`` 1 and 2 random operation streams against the model, loads out of order, stores with backpressure
+``loads``          credits, load behind an ALU write (R2), completion order (S1), overrun
+``stores``         ``st_ready`` backpressure, lanes running ahead of the store queue
+``apb``            every register, errors, ``CTRL.sat``, ``SYNC.image_busy``, counters
+``reset_core``     core reset alone mid-traffic, at its minimum length, first operation after it (S4)
+``reset_apb``      APB reset alone mid-transfer, default image
+``reset_both``     both resets, random start states, each cycle of an image transfer
+``chain``          chained operations (R3), chained sparse rate (R9), compare then use (R8)
+``masks``          empty groups (R1), merge pattern (R2), two compares to one register (S2), mask operations
+================== ===========================================================
+
+The load buffer and the lane's issue pipeline are also model-checked in
+Murphi (``make model``), as described in :doc:`model_checks`.

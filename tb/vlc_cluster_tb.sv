@@ -7,9 +7,9 @@ module vlc_cluster_tb;
 
   // Cluster ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic seq_valid = 1'b0;
   logic seq_ready;
   logic [95:0] seq_op = '0;
@@ -55,6 +55,10 @@ module vlc_cluster_tb;
   longint unsigned cycle = 0;
   int unsigned core_reset_edges = 0;
   int unsigned apb_reset_edges = 0;
+  int unsigned core_release_edges = 0;
+  int unsigned apb_release_edges = 0;
+  real clk_edge_ns = 0.0;
+  real pclk_edge_ns = 0.0;
 
   // Core clock
   initial begin : core_clock
@@ -88,10 +92,14 @@ module vlc_cluster_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+    core_release_edges <= !rst_n ? 0 : core_release_edges < 8 ? core_release_edges + 1 : 8;
+    clk_edge_ns = now_ns();
   end
 
   always @(posedge pclk) begin
     apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
+    apb_release_edges <= !presetn ? 0 : apb_release_edges < 8 ? apb_release_edges + 1 : 8;
+    pclk_edge_ns = now_ns();
   end
 
   function automatic real now_ns();
@@ -120,9 +128,7 @@ module vlc_cluster_tb;
       finish_bench();
   endfunction
 
-  // ---------------------------------------------------------------------
   // Core-side agent: sequencer, completion, load-store unit
-  // ---------------------------------------------------------------------
 
   typedef struct {
     int unsigned number;
@@ -134,7 +140,6 @@ module vlc_cluster_tb;
 
   // Operation stream
   logic [95:0] op_fifo [$];
-  bit seq_hold = 1'b0;
   int unsigned seq_gap_percent = 0;
   bit idle_junk = 1'b0;
   bit offer_active = 1'b0;
@@ -304,8 +309,8 @@ module vlc_cluster_tb;
     if (accepted - completed > peak_in_flight)
       peak_in_flight = accepted - completed;
 
-    // Sixteen operation numbers, plus the word that may be leaving as one is reused
-    if (accepted - completed > 18)
+    // Sixteen operation numbers, and one more while a number is reused in the cycle its word leaves
+    if (accepted - completed > 17)
       fail($sformatf("%0d operations in flight, more than the sixteen operation numbers allow",
                      accepted - completed));
   endfunction
@@ -353,13 +358,13 @@ module vlc_cluster_tb;
   endfunction
 
   function automatic void seq_step();
-    if (!offer_active && !seq_hold && op_fifo.size() > 0) begin
+    if (!offer_active && op_fifo.size() > 0) begin
       if (seq_gap_percent == 0 || !bus_rng.chance(seq_gap_percent)) begin
         offer_op = op_fifo.pop_front();
         offer_active = 1'b1;
       end
     end
-    if (!offer_active && !seq_hold && op_fifo.size() == 0)
+    if (!offer_active && op_fifo.size() == 0)
       starved_cycles++;
 
     seq_valid = offer_active;
@@ -468,7 +473,10 @@ module vlc_cluster_tb;
         fail($sformatf("ld_credit number %0d with only %0d groups sent", credits_returned, groups_sent));
     end
 
-    // Readiness
+    // Readiness, which the reset synchronizer holds off for two edges after the release
+    if (!scan_mode && core_release_edges <= 2 && (seq_ready || ld_ready))
+      fail($sformatf("seq_ready %0d, ld_ready %0d after only %0d clk edges out of reset", seq_ready, ld_ready,
+                     core_release_edges));
     if (seq_ready)
       core_up = 1'b1;
     if (core_up && !ld_ready)
@@ -506,9 +514,7 @@ module vlc_cluster_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // APB master
-  // ---------------------------------------------------------------------
 
   logic [31:0] apb_rdata = '0;
   bit apb_error = 1'b0;
@@ -520,6 +526,8 @@ module vlc_cluster_tb;
   always @(negedge pclk) begin
     if (!presetn && apb_reset_edges >= 2 && apb_pready)
       fail("apb_pready high during the APB reset");
+    if (presetn && !scan_mode && apb_release_edges <= 2 && apb_pready)
+      fail($sformatf("apb_pready high after only %0d pclk edges out of reset", apb_release_edges));
   end
 
   function automatic bit apb_side(logic [11:0] address);
@@ -530,9 +538,13 @@ module vlc_cluster_tb;
   bit apb_start_now = 1'b0;
   bit apb_keep_bus = 1'b0;
 
-  // Right after presetn rises the slave is still held by its reset synchronizer, so the first
-  // access may take longer than one access cycle
-  bit apb_after_reset = 1'b0;
+  // For two pclk edges after presetn rises the slave is still held by its reset synchronizer, so an
+  // access that starts then may take more than one access cycle
+  real apb_release_ns = -1.0e9;
+  real apb_setup_ns = 0.0;
+
+  always @(posedge presetn)
+    apb_release_ns = now_ns();
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata);
     bit start_now;
@@ -556,6 +568,7 @@ module vlc_cluster_tb;
     end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
+    apb_setup_ns = now_ns();
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? wdata : rng.word();
@@ -605,7 +618,7 @@ module vlc_cluster_tb;
       fail($sformatf("%s aborted by a reset", what));
     else if (apb_error)
       fail($sformatf("%s ended with PSLVERR", what));
-    else if (apb_side(address) && !apb_after_reset && apb_cycles != 1)
+    else if (apb_side(address) && apb_setup_ns > apb_release_ns + 30.0 && apb_cycles != 1)
       fail($sformatf("%s took %0d access cycles, expected 1", what, apb_cycles));
     else if (apb_cycles > 8)
       fail($sformatf("%s took %0d access cycles, more than 8", what, apb_cycles));
@@ -660,7 +673,6 @@ module vlc_cluster_tb;
         break;
     end
     apb_start_now = 1'b1;
-    apb_after_reset = 1'b1;
   endtask
 
   task automatic wait_image();
@@ -674,9 +686,7 @@ module vlc_cluster_tb;
     fail($sformatf("SYNC still %08h after 40 reads", data));
   endtask
 
-  // ---------------------------------------------------------------------
   // Test helpers
-  // ---------------------------------------------------------------------
 
   task automatic wait_cycles(input int unsigned count);
     repeat (count) @(posedge clk);
@@ -807,7 +817,13 @@ module vlc_cluster_tb;
       code = OP_XOR;
 
     case (code)
-      OP_FMA, OP_FMAS: scalar = rng.chance(90) ? float_near_one(rng) : special_value(rng);
+      OP_FMA, OP_FMAS: begin
+        case (rng.below(10))
+          0: scalar = special_value(rng);
+          1, 2: scalar = float_any(rng);
+          default: scalar = float_near_one(rng);
+        endcase
+      end
       OP_MSETW: scalar = mixed_word(rng);
       OP_CMPEQ: scalar = rng.chance(50) ? 32'(rng.range(-8, 8)) : rng.word();
       default: scalar = integer_scalar();
@@ -839,14 +855,16 @@ module vlc_cluster_tb;
     end
   endfunction
 
-  // Overflowing ADD and SUB under the control image in force, read back by stores, then further loads
+  // Overflowing ADD and SUB under the control image in force, read back by stores, then further
+  // loads. Each store follows the op that writes its source, so the store queue fills no faster
+  // than the lanes write and its reader waits at the newest entry.
   int unsigned probe_extra_loads = 0;
 
   function automatic void push_sat_probe(int unsigned base);
     push_op(OP_LOAD, base, 0, 0, 1'b0, 1'b0, 0, 32'h0);
     push_op(OP_ADD, base + 1, base, 0, 1'b1, 1'b0, 0, 32'h40000000);
-    push_op(OP_SUB, base + 2, base, 0, 1'b1, 1'b0, 0, 32'h40000000);
     push_op(OP_STORE, 0, base + 1, 0, 1'b0, 1'b0, 0, 32'h0);
+    push_op(OP_SUB, base + 2, base, 0, 1'b1, 1'b0, 0, 32'h40000000);
     push_op(OP_STORE, 0, base + 2, 0, 1'b0, 1'b0, 0, 32'h0);
     for (int r = 0; r < probe_extra_loads; r++)
       push_op(OP_LOAD, base + 3 + r, 0, 0, 1'b0, 1'b0, 0, 32'h0);
@@ -891,19 +909,31 @@ module vlc_cluster_tb;
     $display("FIGURE %s_window_end_ns %0.1f", name, now_ns());
   endtask
 
-  // ---------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------
 
   real core_reset_start_ns = 0.0;
   real core_reset_end_ns = 0.0;
+
+  // A release never lands within 20 ps of a clock edge, so that the two-edge checks above count
+  // the same edges as the synchronizer
+  task automatic release_core_reset();
+    if (now_ns() - clk_edge_ns < 0.02 || clk_edge_ns + real'(period_ps) / 1000.0 - now_ns() < 0.02)
+      #40ps;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic release_apb_reset();
+    if (now_ns() - pclk_edge_ns < 0.02 || pclk_edge_ns + 10.0 - now_ns() < 0.02)
+      #40ps;
+    presetn = 1'b1;
+  endtask
 
   task automatic wait_core_flushed();
     while (!core_flushed)
       @(posedge clk);
   endtask
 
-  // Asserts rst_n at a random point of the clock, and pushes after_reset operations once the agent is flushed
+  // Asserts rst_n at a random point of the clock and queues the probe once the agent has flushed
   task automatic pulse_core_reset(input real length_ns, input int unsigned probe_base);
     #(rng.below(period_ps) * 1ps);
     rst_n = 1'b0;
@@ -911,18 +941,24 @@ module vlc_cluster_tb;
     core_reset_end_ns = core_reset_start_ns + length_ns;
     wait_core_flushed();
     push_sat_probe(probe_base);
+    if (st_block) begin
+      wait_cycles(2);
+      st_block = 1'b0;
+    end
     #((core_reset_end_ns - now_ns()) * 1ns);
-    rst_n = 1'b1;
+    release_core_reset();
   endtask
 
+  // Both resets fall shortly after time 0, so that the synchronizers see an edge whatever state they start in
   task automatic initial_reset();
+    #200ps;
     rst_n = 1'b0;
     presetn = 1'b0;
     #100ns;
     #(rng.below(10000) * 1ps);
-    presetn = 1'b1;
+    release_apb_reset();
     #(rng.below(10000) * 1ps);
-    rst_n = 1'b1;
+    release_core_reset();
     for (int i = 0; i < 2000 && !core_up; i++)
       @(posedge clk);
     if (!core_up)
@@ -931,9 +967,7 @@ module vlc_cluster_tb;
     model.set_ctrl(1'b0, 1'b0);
   endtask
 
-  // ---------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------
 
   task automatic test_workload();
     longint unsigned ops;
@@ -954,6 +988,11 @@ module vlc_cluster_tb;
     measure_window("dense", 16, window, ops, elements);
     $display("dense rate: active elements completed in the window over its cycles");
     $display("FIGURE dense_elements_per_cycle %0.3f", real'(elements) / real'(window));
+
+    // Density time: a dense group takes two cycles in each of the four lanes
+    if (real'(elements) / real'(window) < 8.0 - 256.0 / real'(window))
+      fail($sformatf("dense rate %0.3f elements a cycle, below the 8 that density time gives",
+                     real'(elements) / real'(window)));
     wait_idle();
 
     // Sparse: one or two active elements in every group
@@ -979,9 +1018,78 @@ module vlc_cluster_tb;
     measure_window("sparse", 32, window, ops, elements);
     $display("sparse rate: groups (32 an operation) completed in the window over its cycles");
     $display("FIGURE sparse_groups_per_cycle %0.3f", real'(32 * ops) / real'(window));
+    if (real'(32 * ops) / real'(window) < 4.0 - 64.0 / real'(window))
+      fail($sformatf("sparse rate %0.3f groups a cycle, below the 4 that density time gives",
+                     real'(32 * ops) / real'(window)));
     wait_idle();
 
     final_checks();
+  endtask
+
+  // Sets every element of vd to value
+  function automatic void push_broadcast(int unsigned vd, logic [31:0] value);
+    push_op(OP_XOR, vd, vd, vd, 1'b0, 1'b0, 0, 32'h0);
+    push_op(OP_OR, vd, vd, 0, 1'b1, 1'b0, 0, value);
+  endfunction
+
+  // Keeps the sign and fraction of each element of vs1 and sets its exponent
+  function automatic void push_with_exponent(int unsigned vd, int unsigned vs1, logic [7:0] exponent);
+    push_op(OP_AND, vd, vs1, 0, 1'b1, 1'b0, 0, 32'h807FFFFF);
+    push_op(OP_OR, vd, vd, 0, 1'b1, 1'b0, 0, {1'b0, exponent, 23'h0});
+  endfunction
+
+  // FP32 cases that random data seldom reaches: products at the edge of the normal range,
+  // and the rounding error of a product, which cancels all but a few bits
+  task automatic fp_corners();
+    logic [31:0] pairs [$];
+
+    pairs = '{32'h1FFFFFFF, 32'h20000001, 32'h1FFFFFFF, 32'h20000000, 32'h20000000, 32'h20000000,
+              32'h9FFFFFFF, 32'h20000001, 32'h1F800000, 32'h1FFFFFFF, 32'h5F800000, 32'h5F800000,
+              32'h5F7FFFFF, 32'h5F800000, 32'h7F7FFFFF, 32'h3F800001, 32'h00400000, 32'h7F800000,
+              32'h1F800000, 32'h1FC00000, 32'h08000000, 32'h08000000, 32'h88400000, 32'h08000000,
+              32'h1FFFFFFF, 32'h1F800001};
+    for (int k = 0; k < pairs.size(); k += 2) begin
+      push_broadcast(28, pairs[k]);
+      push_broadcast(29, pairs[k + 1]);
+      push_op(OP_FMA, 30, 28, 29, 1'b0, 1'b0, 0, k % 4 == 0 ? 32'h00000000 : 32'h80000000);
+      push_op(OP_FMAS, 31, 28, 29, 1'b0, 1'b0, 0, 32'h3F800000);
+      push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+      push_op(OP_STORE, 0, 31, 0, 1'b0, 1'b0, 0, 32'h0);
+    end
+
+    // Random fractions around the smallest normal and the largest finite value
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] bits;
+
+      bits = rng.word();
+      push_with_exponent(28, 1 + k, k < 2 ? 8'd63 : 8'd190);
+      push_with_exponent(29, 5 + k, k < 2 ? 8'(63 + k) : 8'(190 + k));
+      push_op(OP_FMA, 30, 28, 29, 1'b0, 1'b0, 0, k == 0 ? 32'h0 : {1'b0, 8'(k == 1 ? 1 : 250), bits[22:0]});
+      push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+    end
+
+    // Addends with a small exponent, next to products of the same size
+    push_with_exponent(28, 1, 8'd16);
+    push_with_exponent(29, 2, 8'd16);
+    push_op(OP_FMAS, 30, 28, 29, 1'b0, 1'b0, 0, 32'h3F800000);
+    push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+    push_with_exponent(28, 3, 8'd71);
+    push_with_exponent(29, 4, 8'd72);
+    push_op(OP_FMA, 30, 28, 29, 1'b0, 1'b0, 0, 32'h08000000 | (rng.word() & 32'h807FFFFF));
+    push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+
+    // Rounding error of a product: a * x - round(a * x)
+    push_broadcast(27, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] scalar;
+
+      scalar = k == 0 ? 32'h3F800001 : float_near_one(rng);
+      push_op(OP_FMAS, 26, 1 + k, 27, 1'b0, 1'b0, 0, scalar);
+      push_op(OP_XOR, 25, 26, 0, 1'b1, 1'b0, 0, 32'h80000000);
+      push_op(OP_FMAS, 24, 1 + k, 25, 1'b0, 1'b0, 0, scalar);
+      push_op(OP_STORE, 0, 24, 0, 1'b0, 1'b0, 0, 32'h0);
+    end
+    wait_idle();
   endtask
 
   task automatic test_random();
@@ -998,6 +1106,7 @@ module vlc_cluster_tb;
     idle_junk = 1'b1;
     write_ctrl(rng.chance(50), 1'b1);
     load_registers(0, VREGS);
+    fp_corners();
     for (int m = 0; m < MREGS; m++) begin
       for (int w = 0; w < LANES; w++)
         value[32*w +: 32] = mixed_word(rng);
@@ -1054,6 +1163,9 @@ module vlc_cluster_tb;
     int unsigned base;
     int unsigned overrun_tag;
     load_group_t group;
+    longint unsigned drain_start;
+    int unsigned drain_base;
+    real drain_rate;
 
     load_style = DATA_FLOAT;
     ld_in_order = 1'b1;
@@ -1071,9 +1183,23 @@ module vlc_cluster_tb;
       push_op(OP_LOAD, r, 0, 0, 1'b0, 1'b0, 0, 32'h0);
     for (int r = 10; r < 15; r++)
       push_op(OP_STORE, 0, r, 0, 1'b0, 1'b0, 0, 32'h0);
-    wait_idle();
+    for (int i = 0; i < 2000 && peak_credits_used < 128; i++)
+      @(posedge clk);
     if (peak_credits_used != 128)
       fail($sformatf("load buffer occupancy peaked at %0d groups, the run needs 128", peak_credits_used));
+
+    // The full buffer drains one group a cycle
+    drain_start = cycle;
+    drain_base = credits_returned;
+    while (credits_returned < drain_base + 128 && cycle < drain_start + 1000)
+      @(posedge clk);
+    drain_rate = 128.0 / real'(cycle - drain_start);
+    $display("load drain: 128 credits returned in %0d cycles", cycle - drain_start);
+    $display("FIGURE load_drain_groups_per_cycle %0.3f", drain_rate);
+    if (cycle - drain_start > 128 + 16)
+      fail($sformatf("128 buffered load groups took %0d cycles to drain, more than one a cycle and 16 of latency",
+                     cycle - drain_start));
+    wait_idle();
 
     // Out of order with random delays, masked loads among them
     ld_delay_max = 80;
@@ -1139,6 +1265,8 @@ module vlc_cluster_tb;
     load_pool.push_back(group);
     while (load_pool.size() > 0 || ld_offer_active)
       @(posedge clk);
+    if (violating_sent != 1)
+      fail("the group to an occupied tag was not taken on ld_");
     wait_cycles(10);
     apb_expect(A_STATUS, 32'h2, 32'h2, "STATUS.load_overrun after a group to an occupied tag");
     push_op(OP_LOAD, 11, 0, 0, 1'b0, 1'b0, 0, 32'h0);
@@ -1395,8 +1523,16 @@ module vlc_cluster_tb;
       st_ready_percent = 70;
       seq_gap_percent = 10;
       load_registers(0, 8);
+
+      // Twice the store queue is full when the reset comes; the reset must clear it
+      if (i == 2 || i == 4) begin
+        st_block = 1'b1;
+        st_ready_percent = 100;
+        for (int r = 0; r < 3; r++)
+          push_op(OP_STORE, 0, r, 0, 1'b0, 1'b0, 0, 32'h0);
+      end
       push_random_ops(150, 1'b0, 8);
-      wait_cycles(rng.range(60, 500));
+      wait_cycles(rng.range(i == 2 || i == 4 ? 300 : 60, 500));
       pclk_stretch_ps = rng.below(10000);
       ld_delay_max = 0;
       seq_gap_percent = 0;
@@ -1464,13 +1600,12 @@ module vlc_cluster_tb;
           core_sat = 1'b0;
           push_sat_probe(10);
           #20ns;
-          presetn = 1'b1;
+          release_apb_reset();
         end
       join
 
       // The stray access above must not have been taken; the first access after the reset reads the defaults
       apb_expect(A_CTRL, 32'h0, 32'h3, "CTRL in the first cycle after the APB reset");
-      apb_after_reset = 1'b0;
       wait_image();
       model.set_ctrl(1'b0, 1'b0);
       core_count_en = 1'b0;
@@ -1522,13 +1657,12 @@ module vlc_cluster_tb;
         model.reset_apb();
         core_sat = 1'b0;
         #40ns;
-        presetn = 1'b1;
+        release_apb_reset();
       end
       begin
         // Stray access while presetn is low, then the first-cycle accesses after each release
         stray_until_apb_release();
         apb_expect(A_CTRL, 32'h0, 32'h3, "CTRL in the first cycle after the APB reset");
-        apb_after_reset = 1'b0;
         if (!rst_n) begin
           @(posedge rst_n);
           apb_read_either(A_STATUS, data, error);
@@ -1612,6 +1746,8 @@ module vlc_cluster_tb;
     presetn = 1'b1;
     apb_start_now = 1'b1;
     apb_expect(A_CTRL, 32'h0, 32'h3, "CTRL in the first cycle after the APB reset with scan_mode set");
+    if (apb_cycles != 1)
+      fail($sformatf("CTRL read took %0d access cycles right after the APB reset with scan_mode set", apb_cycles));
     #40ns;
     @(negedge clk);
     rst_n = 1'b1;
@@ -1707,6 +1843,15 @@ module vlc_cluster_tb;
     final_checks();
   endtask
 
+  function automatic void push_true_compare(int unsigned form, int unsigned md, int unsigned source,
+                                           int unsigned mreg);
+    case (form)
+      0: push_op(OP_CMPLTU, md, source, 0, 1'b1, 1'b1, mreg, 32'hFFFFFFFF);
+      1: push_op(OP_CMPLT, md, source, 0, 1'b1, 1'b1, mreg, 32'h7FFFFFFF);
+      default: push_op(OP_CMPEQ, md, source, source, 1'b0, 1'b1, mreg, 32'h0);
+    endcase
+  endfunction
+
   task automatic test_masks();
     logic [127:0] value;
     logic [127:0] other;
@@ -1760,18 +1905,19 @@ module vlc_cluster_tb;
     end
     wait_idle();
 
-    // Two compares to one mask register, all sparse, then a masked op
-    for (int round = 0; round < 4; round++) begin
+    // Two compares to one mask register, all sparse, then a masked op; each compare is true on
+    // nearly every active element, so the result shows which mask the second one ran under
+    for (int round = 0; round < 6; round++) begin
       for (int w = 0; w < LANES; w++) begin
         value[32*w +: 32] = sparse_word(rng);
         other[32*w +: 32] = sparse_word(rng);
       end
       set_mask(2, value);
       set_mask(5, other);
-      if (round >= 2)
+      if (round >= 3)
         push_op(OP_FMA, 20, 1, 2, 1'b0, 1'b1, 7, float_near_one(rng));
-      push_op(OP_CMPLTU, 4, 1, 0, 1'b1, 1'b1, 2, 32'hFFFFFFFF);
-      push_op(OP_CMPEQ, 4, 2, 2, 1'b0, 1'b1, 5, 32'h0);
+      push_true_compare(round % 3, 4, 1, 2);
+      push_true_compare((round + 1) % 3, 4, 2, 5);
       push_op(OP_ADD, 11, 12, 0, 1'b1, 1'b1, 4, 32'h9);
       push_op(OP_STORE, 0, 11, 0, 1'b0, 1'b0, 0, 32'h0);
       push_op(OP_STORE, 0, 0, 0, 1'b0, 1'b1, 4, 32'h0);
@@ -1813,9 +1959,7 @@ module vlc_cluster_tb;
     final_checks();
   endtask
 
-  // ---------------------------------------------------------------------
   // Main
-  // ---------------------------------------------------------------------
 
   initial begin : watchdog
     int unsigned limit_us = 100;

@@ -113,6 +113,16 @@ package vlc_tb_pkg;
     return {bits[31], 8'(rng.range(122, 131)), bits[22:0]};
   endfunction
 
+  // Any normal exponent, and often a short fraction so that products can be exact
+  function automatic logic [31:0] float_any(tb_random rng);
+    logic [31:0] bits;
+
+    bits = rng.word();
+    if (rng.chance(40))
+      bits[22:0] = {bits[22:19], 19'h0};
+    return {bits[31], 8'(rng.range(1, 254)), bits[22:0]};
+  endfunction
+
   function automatic logic [31:0] special_value(tb_random rng);
     logic [31:0] bits;
 
@@ -150,7 +160,8 @@ package vlc_tb_pkg;
       end
       default: begin
         case (rng.below(10))
-          0, 1, 2, 3: return float_near_one(rng);
+          0, 1, 2: return float_near_one(rng);
+          3: return float_any(rng);
           4, 5: return 32'(rng.range(-8, 8));
           6: return special_value(rng);
           default: return rng.word();

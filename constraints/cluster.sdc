@@ -38,14 +38,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Test pins
-# scan_mode makes the reset synchronizers pass the reset pins straight through, and
-# is 0 in every mode here.
-set_case_analysis 0 [get_ports scan_mode]
+# scan_mode makes the reset synchronizers pass the reset pins straight through, so that
+# the tester holds the resets during shift. It is 0 outside shift.
 # scan_en selects the scan path in every flop and opens every clock gate.
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_mode]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # Port groups
@@ -106,8 +109,15 @@ set_output_delay {*}$outside_apb -min 0 $test_apb_out
 # Resets
 # rst_n and presetn are asserted asynchronously and released through a reset
 # synchronizer in their own domain, so they carry no clock. We bound their wire to the
-# synchronizers to half a clk period and leave out the hold check.
-set_max_delay -ignore_clock_latency 550 -from [get_ports {rst_n presetn}]
+# synchronizers to half a clk period and leave out the hold check. In shift the
+# synchronizers pass the pins straight to every register, so the bound there is the
+# test budget.
+if {$mode eq "shift"} {
+  set reset_budget $test_budget
+} else {
+  set reset_budget 550
+}
+set_max_delay -ignore_clock_latency $reset_budget -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk

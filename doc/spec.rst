@@ -223,12 +223,17 @@ higher.
 Cluster
 ~~~~~~~
 
-The cluster is a 2:1 rectangle. A north strip spans the whole width and holds
+The cluster is a 2:1 rectangle of 392.58 x 196.29 um. A north strip 32.13 um
+tall spans the whole width and holds
 the sequencer queue, dispatch, mask registers, completion and APB near its
-centre, under the ``seq_``, ``cmp_`` and ``apb_`` pins on the north edge. A
-west column holds the load buffer and store queue macros, pins facing east,
-beside the ``ld_`` and ``st_`` pins on the west edge. The four lanes stand in
-one row below the strip, east of the column, with channels of at most 10 um,
+centre, under the ``seq_``, ``cmp_`` and ``apb_`` pins on the north edge. Two
+columns at the west hang from the strip: the load buffer's two macros at the
+west edge and the store queue's beside them, pins facing east, each pair with
+its own channel of logic (12 and 13.8 um), so that every macro pin lies within
+about 70 um of the strip. The ``ld_`` and ``st_`` pins are on the west edge
+beside the strip. The four lanes stand in
+one row below the strip, east of the columns, with channels of about 5 um,
+which hold no rows,
 so that every lane bus runs straight up into the strip and none crosses a
 lane. The channels carry only the clock and power. A third of the M7 tracks is
 held for the chip's L2 buses passing overhead.

@@ -73,8 +73,8 @@ LANE_VIEWS_HASH := $(call flow_text_hash,$(LANE_PLACE_HASH) $(LANE_VIEW_SOURCE) 
 $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH): $(LANE_STAMPS)/place-$(LANE_PLACE_HASH)
 	rm -f $(LANE_STAMPS)/views-*
 	mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
-	  $(LANE_ORFS) run CORNERS=$$corner LANE_VIEWS=1 VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
+	for corner in slow fast typical; do \
+	  $(LANE_ORFS) run CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' LANE_VIEWS=1 VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
 	    VIEW_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/lane_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done

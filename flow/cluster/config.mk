@@ -36,9 +36,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
-# The register files take two columns of 8.36 um with logic channels of 12 and 14 um,
-# the lanes 4 x 83.16 um with three 5.02 um channels, so the core is 390.42 um wide. The
-# die is half as tall, which leaves a 32.13 um strip over the 162 um lanes.
+# The register files take two columns of 8.36 um with logic channels of 12 and 13.8 um,
+# the lanes 4 x 83.16 um with three 5.02 um channels, so the core is 390.42 um wide with
+# 0.2 um to spare. The die is half as tall, which leaves a 32.13 um strip over the 162 um lanes.
 export DIE_AREA = 0 0 392.58 196.29
 export CORE_AREA = 1.08 1.08 391.5 195.21
 # A halo of 2.6 um around each lane leaves no rows in the 5.02 um channels between lanes.
@@ -61,9 +61,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk 16 clk 17 clk 18 pclk 19
 export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/scripts/post_global_place.tcl
-# Repair buffers on nets between the strip and the columns can be left over a lane, up to
-# 60 um from the nearest row, so the legalizer may move a cell that far.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
 # Clock tree and repair
 export HOLD_SLACK_MARGIN = 20

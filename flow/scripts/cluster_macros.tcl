@@ -41,13 +41,13 @@ set lane_top [expr {[$core yMin] + [$lane_master getHeight]}]
 # Register file columns
 # Both columns hang from the strip, so that no macro pin is more than about 70 um from the
 # logic that it talks to. Each column has a logic channel on its pin side: 12 um after the
-# load buffer, 14 um after the store queue, where the buffers of both pairs sit. Pins are
+# load buffer, 13.8 um after the store queue, where the buffers of both pairs sit. Pins are
 # on the macro's west edge, so each macro is mirrored to face east.
 set load_x [$core xMin]
 set load_width [[[lindex $load_macros 0] getMaster] getWidth]
 set store_x [site_x [expr {($load_x + $load_width - [$core xMin]) / double($dbu) + 12.0}]]
 set store_width [[[lindex $store_macros 0] getMaster] getWidth]
-set lane_x [site_x [expr {($store_x + $store_width - [$core xMin]) / double($dbu) + 14.0}]]
+set lane_x [site_x [expr {($store_x + $store_width - [$core xMin]) / double($dbu) + 13.8}]]
 set stack_gap [expr {round(1.08 * $dbu)}]
 
 foreach {column x} [list $load_macros $load_x $store_macros $store_x] {
@@ -60,17 +60,21 @@ foreach {column x} [list $load_macros $load_x $store_macros $store_x] {
 }
 
 # Lanes, pins up into the strip
-# The row halos of both neighbours cover each channel, so no rows are left in it.
+# place_macro moves each lane by up to one M5 pitch to put its pins on tracks, so the row
+# ends 0.2 um short of the core's east edge. The row halos of both neighbours must cover
+# each channel, so that no rows are left in it.
 set channel [expr {[site_x 5.0] - [$core xMin]}]
 set x $lane_x
+set previous_right {}
 foreach lane $lanes {
   place $lane $x [$core yMin] R0
   set x [expr {$x + [$lane_master getWidth] + $channel}]
+  set box [$lane getBBox]
+  if {$previous_right ne {} && [$box xMin] - $previous_right > 2 * $::env(MACRO_ROWS_HALO_X) * $dbu} {
+    error "cluster_macros: the channel west of [$lane getName] is wider than both row halos"
+  }
+  set previous_right [$box xMax]
 }
-set lane_right [[[lindex $lanes end] getBBox] xMax]
-if {$lane_right > [$core xMax]} {
-  error "cluster_macros: the lanes end at [expr {$lane_right / double($dbu)}] um, beyond the core"
-}
-if {2 * $::env(MACRO_ROWS_HALO_X) * $dbu < $channel} {
-  error "cluster_macros: MACRO_ROWS_HALO_X leaves rows in the [expr {$channel / double($dbu)}] um lane channels"
+if {$previous_right > [$core xMax]} {
+  error "cluster_macros: the lanes end at [expr {$previous_right / double($dbu)}] um, beyond the core"
 }

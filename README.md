@@ -1,0 +1,71 @@
+# Trenton-VLC
+
+Trenton-VLC is a density-time vector lane cluster in ASAP7 for a 900 MHz core
+clock. A cluster is a top level that queues decoded vector operations, holds
+eight 128-bit mask registers, a load reorder buffer and a store queue, and
+four copies of one hardened lane. Each lane holds 32 vector registers of 32
+FP32 or INT32 elements in four register-file macros and packs the active
+elements of each group into two issue slots, so an operation takes time in
+proportion to its active elements. The block repeats 128 times on the chip.
+
+![Placed cluster](runs/cluster_place.png)
+
+The placed cluster (392.58 x 196.29 um): the control strip along the north
+edge, the load buffer and store queue macros hanging from it at the west, and
+the four lanes (83.16 x 162 um each, [picture](runs/lane_place.png)) in one
+row below.
+
+**Status: not signed off.** The base revision is synthesized at full size and
+placed at both levels. Clock tree, routing, GDS and a whole `signoff` run are
+still to come, so no check beyond those below has been made.
+
+## Targets
+
+| Target | Required | Measured | Run | Commit |
+|---|---|---|---|---|
+| Dense workload | at least 7.6 elements a cycle | 8.0 | bench `workload` | 5436997 |
+| Sparse workload | at least 3.8 groups a cycle | 4.0 | bench `workload` | 5436997 |
+| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | bench `chain` | 5436997 |
+| Bench against the model | every run passes | 11 of 11 | `signoff` bench, both levels | 5436997 |
+| Mutants | 85% of 30, 70% of 20 in control | cluster 28/30, 19/20; lane passed, 9 survivors | `signoff` mutants | 5436997 |
+| Line and branch coverage | 90% (from RTL freeze) | passed | `signoff` coverage, cluster | b7114d6 |
+| Lane setup at SS after placement | WNS at least -0.056 ns | +0.062 ns | `lane-place` | 4afd55c |
+| Cluster setup at SS after placement | WNS at least -0.056 ns | +0.092 ns (lane by its placed view: estimate) | `cluster-place` | 25cf0e0 |
+| Lane utilization, plan's metric | 44% | 38.8% placed, before the tree and routing | `lane-check` | 4afd55c |
+| SLVT share | at most 35% of cells | 28.4% (lane, placed) | `vt_mix` | 4afd55c |
+| Lane size | about 26,000 cells | 33,145 at `SLOTS` = 2 | `lane-synth` | 681c900 |
+| Top size | about 12,000 cells | 28,842 | `cluster-synth` | 681c900 |
+| Static IR drop | 0.75% lane, 2.25% cluster | not run | | |
+| Routing, DRC, LVS, hold at FF | clean | not run | | |
+
+The sizing choice and the counts for one, two and three slots are in
+[runs/sizing.rst](runs/sizing.rst). Open items stand in `signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` package and wrappers, `lane/`, `top/`, `macros/` behavioural models of the register files |
+| `tb/` | the self-checking cluster testbench |
+| `model/` | the reference model and the Murphi models |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `flow/` | ORFS configuration and the project's Tcl hooks |
+| `signoff/`, `designs/` | sign-off configuration of both levels |
+| `doc/` | specification, interface, design review, model checks |
+| `runs/` | run records and pictures |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
+the lock, design, bench and mutant checks at both levels, the lane through
+global placement with its constraint, macro, supply and floorplan checks, and
+`signoff run --early` at both levels.
+
+Other targets: `make lint`, `make lane-place`, `make cluster-place`,
+`make lane-check`, `make model` (Murphi, outside CI), `make model-unit`.
+
+The project needs these installed tools: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform, Yosys with
+`read_slang`, OpenROAD, Verilator and Icarus Verilog, and `rumur` (Debian
+package) for `make model`. Build outputs go to `build/`, which may be a link
+to a cache folder.

@@ -30,7 +30,7 @@ still to come, so no check beyond those below has been made.
 | Mutants | 85% of 30, 70% of 20 in control | cluster 28/30, 19/20; lane passed, 9 survivors | `signoff` mutants | 5436997 |
 | Line and branch coverage | 90% (from RTL freeze) | passed | `signoff` coverage, cluster | b7114d6 |
 | Lane setup at SS after placement | WNS at least -0.056 ns | +0.062 ns | `lane-place` | 4afd55c |
-| Cluster setup at SS after placement | WNS at least -0.056 ns | +0.092 ns (lane by its placed view: estimate) | `cluster-place` | 25cf0e0 |
+| Cluster setup at SS after placement | WNS at least -0.056 ns | +0.092 ns (lane by its placed view: estimate) | `cluster-place` | 7bdd19d |
 | Lane utilization, plan's metric | 44% | 38.8% placed, before the tree and routing | `lane-check` | 4afd55c |
 | SLVT share | at most 35% of cells | 28.4% (lane, placed) | `vt_mix` | 4afd55c |
 | Lane size | about 26,000 cells | 33,145 at `SLOTS` = 2 | `lane-synth` | 681c900 |

@@ -9,7 +9,7 @@ RTL := $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci lint function mutants early model-unit clean
+.PHONY: all ci lint function mutants early model-unit reset-x clean
 
 all: lint
 
@@ -38,8 +38,19 @@ early: ci-lane-place cluster-synth
 model-unit:
 	$(MAKE) -C tests/unit/model
 
+# Four-state reset simulation, and its failure on an RTL copy that loses a reset
+reset-x:
+	sh tests/reset/run.sh
+	rm -rf build/reset_x/fault
+	mkdir -p build/reset_x/fault
+	cp -r rtl build/reset_x/fault/
+	patch -s -d build/reset_x/fault -p1 < tests/faults/lost_completion_reset.patch
+	if RTL_DIR=build/reset_x/fault/rtl sh tests/reset/run.sh > build/reset_x/fault.log 2>&1; then \
+	  echo "reset-x passed an RTL with a lost reset"; exit 1; fi
+	grep -q "^RESET X FAIL" build/reset_x/fault.log
+
 # Continuous integration
-ci:
+ci: reset-x
 	signoff run signoff/lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-lane
 	signoff run signoff/cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
 	$(MAKE) early

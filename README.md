@@ -59,7 +59,10 @@ The sizing choice and the counts for one, two and three slots are in
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the lock, design, bench and mutant checks at both levels, the lane through
 global placement with its constraint, macro, supply and floorplan checks, and
-`signoff run --early` at both levels.
+`signoff run --early` at both levels, and the four-state reset simulation
+of the cluster RTL in Icarus (`make reset-x`), which must also fail on an RTL
+copy that loses a reset. A clean run took 28 minutes on this machine with
+other jobs running (commit a75f3bc).
 
 Other targets: `make lint`, `make lane-place`, `make cluster-place`,
 `make lane-check`, `make model` (Murphi, outside CI), `make model-unit`.

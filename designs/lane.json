@@ -69,7 +69,8 @@
    "+test=reset_apb",
    "+test=reset_both",
    "+test=chain",
-   "+test=masks"
+   "+test=masks",
+   "+test=corners"
   ]
  },
  "spec": "doc/interface.rst",

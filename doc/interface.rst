@@ -423,7 +423,11 @@ free. The lane never reads a row in the cycle in which it is written.
 issues its group ``g`` in the cycle after that group's write. A chain of
 operations with at most ``SLOTS`` active elements a group therefore runs at
 eight groups every ten cycles in each lane, 3.2 groups a cycle for the
-cluster, against 4 for independent operations.
+cluster, against 4 for independent operations. The same rate holds for a
+chain through the second source and for a chain of operations that only write
+the previous operation's destination. A sparse compare followed by a sparse
+operation under its result takes 22 cycles a pair in each lane, about 2.9
+groups a cycle for the cluster.
 
 **Flags and done.** A compare sends one ``flag_`` beat for every group,
 including groups with no active element, in group order. Every lane

@@ -274,7 +274,7 @@ by element, from this specification. It gives the testbench its expected
 completion words, store beats and counters. Its FP32 multiply-add is checked
 against vectors computed with exact rational arithmetic.
 
-The self-checking cluster testbench (``tb/``) has eleven runs, each ending in
+The self-checking cluster testbench (``tb/``) has twelve runs, each ending in
 ``BENCH PASS`` or ``BENCH FAIL``:
 
 ================== ===========================================================
@@ -290,6 +290,7 @@ Run                Covers
 ``reset_both``     both resets, random start states, each cycle of an image transfer
 ``chain``          chained operations (R3), chained sparse rate (R9), compare then use (R8)
 ``masks``          empty groups (R1), merge pattern (R2), two compares to one register (S2), mask operations
+``corners``        FP32 single-bit exponents, exact and tie sums, the flush boundary in every lane and position, compares in every lane
 ================== ===========================================================
 
 The load buffer and the lane's issue pipeline are also model-checked in

@@ -453,7 +453,7 @@ module vlc_cluster_tb;
         seq_valid = 1'b0;
         ld_valid = 1'b0;
       end
-      st_ready = bus_rng.chance(50);
+      st_ready = !st_block && bus_rng.chance(50);
       last_progress = cycle;
       return;
     end
@@ -859,12 +859,22 @@ module vlc_cluster_tb;
   // loads. Each store follows the op that writes its source, so the store queue fills no faster
   // than the lanes write and its reader waits at the newest entry.
   int unsigned probe_extra_loads = 0;
+  bit probe_lane3_behind = 1'b0;
 
   function automatic void push_sat_probe(int unsigned base);
     push_op(OP_LOAD, base, 0, 0, 1'b0, 1'b0, 0, 32'h0);
     push_op(OP_ADD, base + 1, base, 0, 1'b1, 1'b0, 0, 32'h40000000);
     push_op(OP_STORE, 0, base + 1, 0, 1'b0, 1'b0, 0, 32'h0);
     push_op(OP_SUB, base + 2, base, 0, 1'b1, 1'b0, 0, 32'h40000000);
+
+    // We hold lane 3 about 64 cycles back before the second store, which fills the other half of
+    // the store queue. The reader then gets to lane 3's share of that half before lane 3 writes it,
+    // so an entry that the core reset left valid would leave on st_ early.
+    if (probe_lane3_behind) begin
+      set_mask(6, mask_of(32'h0, 32'h0, 32'h0, 32'hFFFFFFFF));
+      for (int i = 0; i < 8; i++)
+        push_op(OP_FMA, 16 + i, base, base + 1, 1'b0, 1'b1, 6, 32'h3F800000);
+    end
     push_op(OP_STORE, 0, base + 2, 0, 1'b0, 1'b0, 0, 32'h0);
     for (int r = 0; r < probe_extra_loads; r++)
       push_op(OP_LOAD, base + 3 + r, 0, 0, 1'b0, 1'b0, 0, 32'h0);
@@ -933,9 +943,18 @@ module vlc_cluster_tb;
       @(posedge clk);
   endtask
 
+  // With this set, rst_n falls while clk is low. A clock gate whose enable lacks the reset then
+  // passes no edge, whereas in the high phase its latch still holds the old enable and lets one through.
+  bit core_reset_in_low_phase = 1'b0;
+
   // Asserts rst_n at a random point of the clock and queues the probe once the agent has flushed
   task automatic pulse_core_reset(input real length_ns, input int unsigned probe_base);
-    #(rng.below(period_ps) * 1ps);
+    if (core_reset_in_low_phase) begin
+      @(negedge clk);
+      #((50 + rng.below(period_ps / 2 - 100)) * 1ps);
+    end else begin
+      #(rng.below(period_ps) * 1ps);
+    end
     rst_n = 1'b0;
     core_reset_start_ns = now_ns();
     core_reset_end_ns = core_reset_start_ns + length_ns;
@@ -1525,6 +1544,8 @@ module vlc_cluster_tb;
       load_registers(0, 8);
 
       // Twice the store queue is full when the reset comes; the reset must clear it
+      probe_lane3_behind = i == 2 || i == 4;
+      core_reset_in_low_phase = i == 4;
       if (i == 2 || i == 4) begin
         st_block = 1'b1;
         st_ready_percent = 100;
@@ -1561,6 +1582,8 @@ module vlc_cluster_tb;
       apb_expect(A_STATUS, 32'h1, 32'h3, "STATUS after the core reset");
     end
     probe_extra_loads = 0;
+    probe_lane3_behind = 1'b0;
+    core_reset_in_low_phase = 1'b0;
     load_registers(0, VREGS);
     final_checks();
   endtask
@@ -1790,6 +1813,26 @@ module vlc_cluster_tb;
     final_checks();
   endtask
 
+  // Sparse chain through the second source (form 0) or the destination (form 1), masks m1 to m4 in turn
+  task automatic chained_window(input string name, input int unsigned form);
+    longint unsigned ops;
+    longint unsigned elements;
+    real rate;
+
+    for (int i = 0; i < 130; i++) begin
+      if (form == 0)
+        push_op(OP_ADD, 10 + 2 * ((i + 1) % 4), 21, 10 + 2 * (i % 4), 1'b0, 1'b1, 1 + i % 4, 32'(i));
+      else
+        push_op(OP_ADD, 12, 21, 0, 1'b1, 1'b1, 1 + i % 4, 32'(i));
+    end
+    measure_window(name, 10, 1000, ops, elements);
+    rate = real'(32 * ops) / 1000.0;
+    $display("FIGURE %s_groups_per_cycle %0.3f", name, rate);
+    if (rate < 3.2 - 32.0 / 1000.0)
+      fail($sformatf("%s rate %0.3f groups a cycle, below the specified 3.2", name, rate));
+    wait_idle();
+  endtask
+
   task automatic test_chain();
     logic [127:0] value;
     longint unsigned ops;
@@ -1827,6 +1870,17 @@ module vlc_cluster_tb;
       fail($sformatf("chained sparse rate %0.3f groups a cycle, below the specified 3.2", rate));
     wait_idle();
 
+    // The same rate through the second source, kept out of the first source's bank, and through
+    // the destination alone
+    for (int m = 2; m <= 4; m++) begin
+      for (int w = 0; w < LANES; w++)
+        value[32*w +: 32] = sparse_word(rng);
+      set_mask(m, value);
+    end
+    wait_idle();
+    chained_window("chained_vs2", 0);
+    chained_window("chained_vd", 1);
+
     // Compare, then a masked op that uses its result
     load_style = DATA_MIXED;
     load_registers(0, 8);
@@ -1838,6 +1892,18 @@ module vlc_cluster_tb;
     measure_window("compare_use", 10, window, ops, elements);
     $display("compare-use rate: active elements of both operations completed in the window over its cycles");
     $display("FIGURE compare_use_elements_per_cycle %0.3f", real'(elements) / real'(window));
+    wait_idle();
+
+    // Sparse compares under m3, each followed by an op under its result
+    for (int i = 0; i < 80; i++) begin
+      push_op(OP_CMPLT, 5 + i % 2, 2 * (i % 4), 0, 1'b1, 1'b1, 3, 32'h0);
+      push_op(OP_ADD, 20 + i % 4, 1 + 2 * (i % 4), 0, 1'b1, 1'b1, 5 + i % 2, 32'(i));
+    end
+    measure_window("sparse_compare_use", 10, 1000, ops, elements);
+    rate = real'(32 * ops) / 1000.0;
+    $display("FIGURE sparse_compare_use_groups_per_cycle %0.3f", rate);
+    if (rate < 64.0 / 22.0 - 32.0 / 1000.0)
+      fail($sformatf("sparse compare-use rate %0.3f groups a cycle, below the specified 2.91", rate));
     wait_idle();
 
     final_checks();
@@ -1959,6 +2025,143 @@ module vlc_cluster_tb;
     final_checks();
   endtask
 
+  // Addends and factors whose exponent has a single bit set, against terms of the same size.
+  // Every element runs the case, so it passes through every lane and both slots.
+  task automatic single_bit_exponents();
+    for (int b = 0; b < 8; b++) begin
+      logic [7:0] exponent;
+      logic [31:0] bits;
+
+      exponent = 8'(1) << b;
+      bits = rng.word();
+      push_with_exponent(28, 1, exponent);
+      push_with_exponent(27, 2, exponent);
+      push_op(OP_FMA, 30, 28, 26, 1'b0, 1'b0, 0, {bits[31], exponent, bits[22:0]});
+      push_op(OP_FMA, 31, 26, 28, 1'b0, 1'b0, 0, {!bits[31], exponent, bits[22:0]});
+      push_op(OP_FMAS, 25, 28, 27, 1'b0, 1'b0, 0, 32'h3F800000);
+      push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+      push_op(OP_STORE, 0, 31, 0, 1'b0, 1'b0, 0, 32'h0);
+      push_op(OP_STORE, 0, 25, 0, 1'b0, 1'b0, 0, 32'h0);
+    end
+    wait_idle();
+  endtask
+
+  // Exact results with a full fraction and with cancellation, so that NX must stay clear in the
+  // completion word. Sources are FP32 values near one, and v26 holds 1.0. The cancelling cases take
+  // positive sources in [1, 2) and [2, 4), where the difference is exact.
+  task automatic exact_results();
+    push_broadcast(25, 32'h0);
+    push_op(OP_AND, 28, 1, 0, 1'b1, 1'b0, 0, 32'h007FFFFF);
+    push_op(OP_OR, 28, 28, 0, 1'b1, 1'b0, 0, 32'h3F800000);
+    push_op(OP_AND, 27, 2, 0, 1'b1, 1'b0, 0, 32'h007FFFFF);
+    push_op(OP_OR, 27, 27, 0, 1'b1, 1'b0, 0, 32'h40000000);
+    push_op(OP_FMA, 30, 3, 26, 1'b0, 1'b0, 0, 32'h00000000);
+    push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+    push_op(OP_FMAS, 30, 4, 25, 1'b0, 1'b0, 0, 32'h40000000);
+    push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+    push_op(OP_FMA, 30, 28, 26, 1'b0, 1'b0, 0, 32'hBF800000);
+    push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+    push_op(OP_FMA, 30, 27, 26, 1'b0, 1'b0, 0, 32'hC0000000);
+    push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+    push_op(OP_FMAS, 30, 28, 26, 1'b0, 1'b0, 0, 32'hBF000000);
+    push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+
+    // An addend above a power of two, with the gap swept so that the normalize shift takes every
+    // value up to 20. Against an odd addend the sum is exact, and against an even one the extra
+    // 2^-24 makes a tie, which must round down to the even neighbour.
+    push_broadcast(24, 32'h3FAAAAAB);
+    push_broadcast(23, 32'h3FAAAAAA);
+    for (int m = -2; m >= -22; m--) begin
+      push_op(OP_FMAS, 30, 26, 24, 1'b0, 1'b0, 0, {1'b0, 8'(127 + m), 23'h0});
+      push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+      push_op(OP_FMAS, 30, 26, 23, 1'b0, 1'b0, 0, {1'b0, 8'(127 + m), 23'(1) << (-1 - m)});
+      push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+    end
+    wait_idle();
+  endtask
+
+  // One element at a time, in every lane and every position of a group, gives a product at the
+  // flush-to-zero boundary while the others stay exact, so the completion flags belong to it alone.
+  // The two fractions multiply to just below 2, which rounds up into the next binade: at 2^-127 the
+  // result flushes with UF and NX, at 2^-126 it stays normal with NX only.
+  task automatic flush_boundary();
+    logic [31:0] factor;
+    logic [31:0] special;
+    logic [31:0] result;
+    logic [3:0] flags;
+    logic [127:0] one_hot;
+    int unsigned element;
+
+    factor = {1'b0, 8'd63, 23'h3510AC};
+    push_broadcast(29, factor);
+    for (int k = 0; k < 2 * LANES * ELEMENTS; k++) begin
+      int unsigned lane;
+      int unsigned position;
+      bit normal;
+
+      lane = k % LANES;
+      position = (k / LANES) % ELEMENTS;
+      normal = k >= LANES * ELEMENTS;
+      element = 32 * lane + 4 * ((lane + 2 * position + k / 16) % GROUPS) + position;
+      special = {k[0] ^ k[2], normal ? 8'd64 : 8'd63, 23'h34F93B};
+      result = vlc_model::fp32_fma(special, factor, 32'h0, flags);
+      if (flags != (normal ? 4'b0001 : 4'b0011))
+        fail($sformatf("boundary case %08h * %08h gives %08h with flags %b, not the intended case", special,
+                       factor, result, flags));
+
+      one_hot = '0;
+      one_hot[element] = 1'b1;
+      set_mask(6, one_hot);
+      push_op(OP_OR, 27, 26, 0, 1'b1, 1'b0, 0, 32'h0);
+      push_op(OP_XOR, 27, 27, 0, 1'b1, 1'b1, 6, special ^ 32'h3F800000);
+      push_op(OP_FMA, 30, 27, 29, 1'b0, 1'b0, 0, 32'h0);
+      push_op(OP_STORE, 0, 30, 0, 1'b0, 1'b0, 0, 32'h0);
+    end
+    wait_idle();
+  endtask
+
+  // Signed and unsigned compares on integers either side of zero and of the sign boundary, read
+  // back through masked stores
+  task automatic compares_every_lane();
+    logic [31:0] bounds [5];
+
+    bounds = '{32'h00000000, 32'h7FFFFFFF, 32'h80000000, 32'hFFFFFFFF, 32'h80000007};
+    for (int c = 0; c < 3; c++) begin
+      logic [5:0] code;
+
+      code = c == 0 ? OP_CMPLTU : c == 1 ? OP_CMPLT : OP_CMPEQ;
+      foreach (bounds[i]) begin
+        push_op(code, 4, 8 + i % 4, 0, 1'b1, 1'b0, 0, bounds[i]);
+        push_op(OP_STORE, 0, 9, 0, 1'b0, 1'b1, 4, 32'h0);
+      end
+      push_op(code, 5, 8, 10, 1'b0, 1'b0, 0, 32'h0);
+      push_op(code, 4, 11, 9, 1'b0, 1'b1, 5, 32'h0);
+      push_op(OP_STORE, 0, 8, 0, 1'b0, 1'b1, 5, 32'h0);
+      push_op(OP_STORE, 0, 11, 0, 1'b0, 1'b1, 4, 32'h0);
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_corners();
+    // Every register is loaded, since the model does not know that x ^ x is zero for an undefined x
+    load_style = DATA_FLOAT;
+    ld_in_order = 1'b1;
+    write_ctrl(1'b0, 1'b0);
+    load_registers(0, 8);
+    load_style = DATA_INT;
+    load_registers(8, 4);
+    load_style = DATA_FLOAT;
+    load_registers(12, VREGS - 12);
+    push_broadcast(26, 32'h3F800000);
+    wait_idle();
+
+    single_bit_exponents();
+    exact_results();
+    flush_boundary();
+    compares_every_lane();
+    final_checks();
+  endtask
+
   // Main
 
   initial begin : watchdog
@@ -1990,6 +2193,7 @@ module vlc_cluster_tb;
       "reset_both": test_reset_both();
       "chain": test_chain();
       "masks": test_masks();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("checked %0d completion words and %0d store groups with %0d known elements", checked_words,

@@ -41,6 +41,29 @@ still to come, so no check beyond those below has been made.
 The sizing choice and the counts for one, two and three slots are in
 [runs/sizing.rst](runs/sizing.rst). Open items stand in `signoff/pending`.
 
+## Open items and known weaknesses
+
+- The lane is 27% and the top more than twice over their planned cell counts,
+  and the locked planned sizes are twice the requirements' figures
+  (`signoff/pending`, [runs/sizing.rst](runs/sizing.rst)).
+- Five mutants survive the bench with no port-visible test found so far; each
+  is listed with its reason in `signoff/pending`.
+- Clock trees, routing, hold after the tree, IR drop, DRC, LVS and a whole
+  `signoff` run are not done. The cluster's timing rests on the lane's view
+  from its placed database and is an estimate.
+- The senders of the lane's store bus and of the shared load bus act on the
+  receiver's registered ready in the same cycle, an exception to the rule that
+  every lane pin is registered on both sides (see the interface's lane
+  partition section). Its timing is covered by the placed runs only.
+- Independent sparse operations that all use one mask register ran at about 13
+  cycles each in a probe, against 10 with four registers in turn. No test
+  holds this rate.
+- With random initial state, two RTL assertions (store queue and lane mask
+  buffer) fire in the first clock edge, before the reset has reached them.
+  Runs from a reset start are unaffected.
+- The scanner's duplicated select registers are merged by synthesis, so the
+  fanout is left to the resizer's buffering.
+
 ## Layout of the repository
 
 | Folder | Contents |

@@ -26,8 +26,8 @@ still to come, so no check beyond those below has been made.
 | Dense workload | at least 7.6 elements a cycle | 8.0 | bench `workload` | 5436997 |
 | Sparse workload | at least 3.8 groups a cycle | 4.0 | bench `workload` | 5436997 |
 | Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | bench `chain` | 5436997 |
-| Bench against the model | every run passes | 11 of 11 | `signoff` bench, both levels | 5436997 |
-| Mutants | 85% of 30, 70% of 20 in control | cluster 28/30, 19/20; lane passed, 9 survivors | `signoff` mutants | 5436997 |
+| Bench against the model | every run passes | 12 of 12 | `signoff` bench, both levels | ecc348d |
+| Mutants | 85% of 30, 70% of 20 in control | cluster 29/30, 20/20; lane 29/30, 16/20 | `signoff` mutants | ecc348d |
 | Line and branch coverage | 90% (from RTL freeze) | passed | `signoff` coverage, cluster | b7114d6 |
 | Lane setup at SS after placement | WNS at least -0.056 ns | +0.062 ns | `lane-place` | 4afd55c |
 | Cluster setup at SS after placement | WNS at least -0.056 ns | +0.092 ns (lane by its placed view: estimate) | `cluster-place` | 7bdd19d |

@@ -10,6 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # DFFHQx4 has no scan twin. The platform sets this list, so it must come from make's command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_CORES := 4
+# Threads of the stages after placement; results repeat at a fixed count.
+FLOW_BACK_CORES := 8
 
 flow_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | sha256sum))
 flow_text_hash = $(firstword $(shell echo '$(1)' | sha256sum))
@@ -20,14 +22,45 @@ LANE_RTL ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 CLUSTER_RTL ?= $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 
 orfs = env -u SIGNOFF_MODE -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK)/$(1) \
+  DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/$(if $(3),$(3),config.mk) WORK_HOME=$(FLOW_WORK)/$(1) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   VERILOG_FILES='$(addprefix $(FLOW_REPO)/,$(2))'
+
+# Clock tree, global route, detailed route and the final stage, at both levels
+# (LEVEL, its ORFS call, its stamps, the hash of its placement, hooks of each stage)
+define flow_back_end
+$(1)_CTS_HASH := $$(call flow_text_hash,$(4) $$(call flow_hash,flow/$(2)/back_end.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl))
+$(1)_GRT_HASH := $$(call flow_text_hash,$$($(1)_CTS_HASH) $$(call flow_hash,$(5)))
+$(1)_ROUTE_HASH := $$($(1)_GRT_HASH)
+$(1)_FINAL_HASH := $$(call flow_text_hash,$$($(1)_ROUTE_HASH) $$(call flow_hash,flow/scripts/pre_final_report.tcl))
+
+$(3)/cts-$$($(1)_CTS_HASH): $(3)/place-$(4)
+	rm -f $(3)/cts-* $(3)/grt-* $(3)/route-* $(3)/final-*
+	$$($(1)_ORFS_BACK) clean_cts
+	$$($(1)_ORFS_BACK) do-cts
+	touch $$@
+
+$(3)/grt-$$($(1)_GRT_HASH): $(3)/cts-$$($(1)_CTS_HASH)
+	rm -f $(3)/grt-* $(3)/route-* $(3)/final-*
+	$$($(1)_ORFS_BACK) do-5_1_grt
+	touch $$@
+
+$(3)/route-$$($(1)_ROUTE_HASH): $(3)/grt-$$($(1)_GRT_HASH)
+	rm -f $(3)/route-* $(3)/final-*
+	$$($(1)_ORFS_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$(3)/final-$$($(1)_FINAL_HASH): $(3)/route-$$($(1)_ROUTE_HASH)
+	rm -f $(3)/final-*
+	$$($(1)_ORFS_BACK) do-finish do-gds
+	touch $$@
+endef
 
 # Lane
 LANE_WORK := $(FLOW_WORK)/lane
 LANE_RESULTS := $(LANE_WORK)/results/asap7/lane/base
 LANE_ORFS = $(call orfs,lane,$(LANE_RTL))
+LANE_ORFS_BACK = $(call orfs,lane,$(LANE_RTL),back_end.mk) NUM_CORES=$(FLOW_BACK_CORES)
 
 LANE_SYNTH_HASH := $(call flow_text_hash,$(call flow_hash,$(LANE_RTL) constraints/lane.sdc flow/lane/config.mk) $(LANE_RTL) $(FLOW_DONT_USE))
 LANE_FLOORPLAN_HASH := $(call flow_text_hash,$(LANE_SYNTH_HASH) $(call flow_hash,flow/scripts/lane_macros.tcl flow/scripts/keep_out.tcl flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.tcl flow/scripts/scan_replace.tcl))
@@ -50,12 +83,12 @@ $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_HASH): $(LANE_STAMPS)/synth-$(LANE_SYN
 	touch $@
 
 $(LANE_STAMPS)/global-$(LANE_GLOBAL_HASH): $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_HASH)
-	rm -f $(LANE_STAMPS)/global-* $(LANE_STAMPS)/place-*
+	rm -f $(LANE_STAMPS)/global-* $(LANE_STAMPS)/place-* $(LANE_STAMPS)/cts-* $(LANE_STAMPS)/grt-* $(LANE_STAMPS)/route-* $(LANE_STAMPS)/final-*
 	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(LANE_STAMPS)/place-$(LANE_PLACE_HASH): $(LANE_STAMPS)/global-$(LANE_GLOBAL_HASH)
-	rm -f $(LANE_STAMPS)/place-*
+	rm -f $(LANE_STAMPS)/place-* $(LANE_STAMPS)/cts-* $(LANE_STAMPS)/grt-* $(LANE_STAMPS)/route-* $(LANE_STAMPS)/final-*
 	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
@@ -65,12 +98,16 @@ lane-floorplan: $(LANE_STAMPS)/floorplan-$(LANE_FLOORPLAN_HASH)
 lane-global-place: $(LANE_STAMPS)/global-$(LANE_GLOBAL_HASH)
 lane-place: $(LANE_STAMPS)/place-$(LANE_PLACE_HASH)
 
-# Lane views for the cluster, one corner a session, from the placed lane for now
-LANE_VIEWS := $(LANE_WORK)/views
-LANE_VIEW_SOURCE ?= 3_place
-LANE_VIEWS_HASH := $(call flow_text_hash,$(LANE_PLACE_HASH) $(LANE_VIEW_SOURCE) $(call flow_hash,flow/scripts/lane_views.tcl))
+$(eval $(call flow_back_end,LANE,lane,$(LANE_STAMPS),$(LANE_PLACE_HASH),,))
 
-$(LANE_STAMPS)/views-$(LANE_VIEWS_HASH): $(LANE_STAMPS)/place-$(LANE_PLACE_HASH)
+# Lane views for the cluster, one corner a session, from the routed lane
+# (LANE_VIEW_SOURCE=3_place gives early views from the placed lane)
+LANE_VIEWS := $(LANE_WORK)/views
+LANE_VIEW_SOURCE ?= 6_final
+LANE_VIEW_STAMP := $(if $(filter 3_place,$(LANE_VIEW_SOURCE)),place-$(LANE_PLACE_HASH),final-$(LANE_FINAL_HASH))
+LANE_VIEWS_HASH := $(call flow_text_hash,$(LANE_VIEW_STAMP) $(call flow_hash,flow/scripts/lane_views.tcl))
+
+$(LANE_STAMPS)/views-$(LANE_VIEWS_HASH): $(LANE_STAMPS)/$(LANE_VIEW_STAMP)
 	rm -f $(LANE_STAMPS)/views-*
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow fast typical; do \
@@ -87,13 +124,15 @@ lane-views: $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
 CLUSTER_WORK := $(FLOW_WORK)/cluster
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/cluster/base
 CLUSTER_ORFS = $(call orfs,cluster,$(CLUSTER_RTL))
+CLUSTER_ORFS_BACK = $(call orfs,cluster,$(CLUSTER_RTL),back_end.mk) NUM_CORES=$(FLOW_BACK_CORES)
 CLUSTER_STAMPS := $(CLUSTER_WORK)/stamps
 
-CLUSTER_SYNTH_HASH := $(call flow_text_hash,$(LANE_VIEWS_HASH) $(call flow_hash,$(CLUSTER_RTL) constraints/cluster.sdc flow/cluster/config.mk) $(CLUSTER_RTL) $(FLOW_DONT_USE))
-CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
+CLUSTER_SYNTH_HASH := $(call flow_text_hash,$(call flow_hash,$(CLUSTER_RTL) constraints/cluster.sdc flow/cluster/config.mk) $(CLUSTER_RTL) $(FLOW_DONT_USE))
+CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(LANE_VIEWS_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
 CLUSTER_PLACE_HASH := $(call flow_text_hash,$(CLUSTER_FLOORPLAN_HASH) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
 
-$(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
+# Synthesis reads the lane only as a black box; its views' content enters at the floorplan.
+$(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): | $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
 	ls $(CLUSTER_RTL) constraints/cluster.sdc >/dev/null
 	mkdir -p $(CLUSTER_STAMPS)
 	rm -f $(CLUSTER_STAMPS)/*
@@ -101,13 +140,13 @@ $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): $(LANE_STAMPS)/views-$(LANE_VIEWS
 	$(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
-$(CLUSTER_STAMPS)/floorplan-$(CLUSTER_FLOORPLAN_HASH): $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH)
-	rm -f $(CLUSTER_STAMPS)/floorplan-* $(CLUSTER_STAMPS)/place-*
+$(CLUSTER_STAMPS)/floorplan-$(CLUSTER_FLOORPLAN_HASH): $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH) $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
+	rm -f $(CLUSTER_STAMPS)/floorplan-* $(CLUSTER_STAMPS)/place-* $(CLUSTER_STAMPS)/cts-* $(CLUSTER_STAMPS)/grt-* $(CLUSTER_STAMPS)/route-* $(CLUSTER_STAMPS)/final-*
 	$(CLUSTER_ORFS) do-floorplan
 	touch $@
 
 $(CLUSTER_STAMPS)/place-$(CLUSTER_PLACE_HASH): $(CLUSTER_STAMPS)/floorplan-$(CLUSTER_FLOORPLAN_HASH)
-	rm -f $(CLUSTER_STAMPS)/place-*
+	rm -f $(CLUSTER_STAMPS)/place-* $(CLUSTER_STAMPS)/cts-* $(CLUSTER_STAMPS)/grt-* $(CLUSTER_STAMPS)/route-* $(CLUSTER_STAMPS)/final-*
 	$(CLUSTER_ORFS) do-place
 	touch $@
 
@@ -154,3 +193,20 @@ ci-lane-place: lane-global-place
 	  echo "ci-lane-place: the constraints or check_setup gave the warnings above"; exit 1; fi
 	grep -q "ci_checks: pass" $(LANE_WORK)/ci_checks.log
 	$(call flow_checks,$(LANE_ORFS),$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_WORK),CHECK_STAGE=global)
+
+$(eval $(call flow_back_end,CLUSTER,cluster,$(CLUSTER_STAMPS),$(CLUSTER_PLACE_HASH),flow/scripts/cluster_route.tcl,))
+
+.PHONY: lane-cts lane-grt lane-route lane-final cluster-cts cluster-grt cluster-route cluster-final
+lane-cts: $(LANE_STAMPS)/cts-$(LANE_CTS_HASH)
+lane-grt: $(LANE_STAMPS)/grt-$(LANE_GRT_HASH)
+lane-route: $(LANE_STAMPS)/route-$(LANE_ROUTE_HASH)
+lane-final: $(LANE_STAMPS)/final-$(LANE_FINAL_HASH)
+cluster-cts: $(CLUSTER_STAMPS)/cts-$(CLUSTER_CTS_HASH)
+cluster-grt: $(CLUSTER_STAMPS)/grt-$(CLUSTER_GRT_HASH)
+cluster-route: $(CLUSTER_STAMPS)/route-$(CLUSTER_ROUTE_HASH)
+cluster-final: $(CLUSTER_STAMPS)/final-$(CLUSTER_FINAL_HASH)
+
+# Feed points of the cluster's bumps for sign-off, from the floorplan's grid
+.PHONY: cluster-bumps
+cluster-bumps: cluster-floorplan
+	$(call flow_run,$(CLUSTER_ORFS),bump_sources,$(CLUSTER_RESULTS)/2_floorplan.odb,BUMP_FILE=$(FLOW_REPO)/signoff/cluster_bumps.toml)

@@ -57,11 +57,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
 export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/scripts/post_global_place.tcl
 
-# Clock tree and repair
-export HOLD_SLACK_MARGIN = 20
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(REPO_ROOT)/flow/scripts/post_cts.tcl
-
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

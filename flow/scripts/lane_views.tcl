@@ -8,12 +8,23 @@ set view_corner $::env(CORNERS)
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
-read_sdc $::env(PROJECT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics and clocks of the stage the view comes from
+if {$::env(VIEW_SOURCE) eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_SDC)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$::env(VIEW_SOURCE) eq "3_place"} {
+  read_sdc $::env(PROJECT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  error "lane_views: no parasitics for $::env(VIEW_SOURCE)"
+}
 
 # write_timing_model counts source latency into the model
 set_clock_latency -source 0 [all_clocks]
+report_clock_min_period
 write_timing_model -scene $view_corner -library_name vlc_lane_$view_corner $::env(VIEW_DIR)/vlc_lane_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/vlc_lane.lef

@@ -101,10 +101,10 @@ lane-place: $(LANE_STAMPS)/place-$(LANE_PLACE_HASH)
 $(eval $(call flow_back_end,LANE,lane,$(LANE_STAMPS),$(LANE_PLACE_HASH),,))
 
 # Lane views for the cluster, one corner a session, from the routed lane
-# (LANE_VIEW_SOURCE=3_place gives early views from the placed lane)
+# (LANE_VIEW_SOURCE=4_cts or 3_place gives early views from the lane with its tree or placed)
 LANE_VIEWS := $(LANE_WORK)/views
 LANE_VIEW_SOURCE ?= 6_final
-LANE_VIEW_STAMP := $(if $(filter 3_place,$(LANE_VIEW_SOURCE)),place-$(LANE_PLACE_HASH),final-$(LANE_FINAL_HASH))
+LANE_VIEW_STAMP := $(if $(filter 3_place,$(LANE_VIEW_SOURCE)),place-$(LANE_PLACE_HASH),$(if $(filter 4_cts,$(LANE_VIEW_SOURCE)),cts-$(LANE_CTS_HASH),final-$(LANE_FINAL_HASH)))
 LANE_VIEWS_HASH := $(call flow_text_hash,$(LANE_VIEW_STAMP) $(call flow_hash,flow/scripts/lane_views.tcl))
 
 $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH): $(LANE_STAMPS)/$(LANE_VIEW_STAMP)

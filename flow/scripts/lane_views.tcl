@@ -14,6 +14,12 @@ if {$::env(VIEW_SOURCE) eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_SDC)
   read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$::env(VIEW_SOURCE) eq "4_cts"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 } elseif {$::env(VIEW_SOURCE) eq "3_place"} {
   read_sdc $::env(PROJECT_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

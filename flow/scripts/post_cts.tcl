@@ -1,37 +1,34 @@
-# After the tree: register files onto the tree, chains again by leaf, port budgets again from
-# the mean clock arrival, then repair
+# After the tree: macros onto the tree, chains again by leaf, port budgets again from the
+# mean clock arrival, then repair
 #
 # A register file's clock pins load 25 fF each, which on a shared leaf made the macro 80 ps
 # later than the flops that write it and cost hold buffers on every input. Each register
 # file gets a clock buffer of its own instead, driven from the net above the leaf nearest
-# to its pins, so that it is clocked at about the leaves' time.
+# to its pins. A lane's registers sit behind its own tree, so its clock pin is fed from the
+# point of the top's tree that is earlier than the top's mean register arrival by the
+# lane's insertion delay (from its Liberty view).
 # The port delays count from the registers' mean clock arrival, which only exists once
 # the tree is built, so the stock repair inside the clock tree step is skipped.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::vlc_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc vlc_is_register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
-# Nets from a clock net up to its root, through buffers, inverters and clock gates
+# Nets from a clock net up through buffers and inverters, to the root or a clock gate
 proc vlc_clock_ancestry {net} {
   set names {}
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 400 && $net ne "NULL"} {incr depth} {
     lappend names [$net getName]
     set next "NULL"
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      foreach input {A CLK} {
-        set pin [[$iterm getInst] findITerm $input]
-        if {$pin ne "NULL"} {
-          set next [$pin getNet]
-          break
-        }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} $master]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
       }
     }
     set net $next
@@ -39,87 +36,104 @@ proc vlc_clock_ancestry {net} {
   return $names
 }
 
-# Leaf buffers of the tree: buffers whose output feeds register clock pins
-set leaves {}
+proc vlc_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A clock buffer of its own for a macro's clock pins, placed beside them
+proc vlc_macro_buffer {inst pin_names parent x y} {
+  set block [ord::get_db_block]
+  set name "clkbuf_macro_[string map {/ _} [$inst getName]]"
+  set buffer [odb::dbInst_create $block $::vlc_buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
+proc vlc_pin_location {inst pin_name} {
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Clock nets of the tree, with the nets above each
+set tree {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver ""
+  set driver [vlc_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[vlc_is_register_clock $iterm]} {
+    if {[vlc_is_register_clock $iterm]} {
       incr sinks
     }
   }
-  if {$driver eq "" || $sinks == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  lassign [$driver getLocation] x y
-  lappend leaves [list $driver $x $y [vlc_clock_ancestry $net]]
+  lassign [[$driver getInst] getLocation] x y
+  lappend tree [list [$driver getInst] $x $y [vlc_clock_ancestry $net] $sinks $net]
 }
 
-if {[info exists ::vlc_macro_clock_pins] && [llength $::vlc_macro_clock_pins] > 0} {
-  if {[llength $leaves] == 0} {
-    error "post_cts: no leaf buffer of the register tree found"
-  }
-  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-
-  set pins_by_macro [dict create]
-  set net_by_macro [dict create]
+# Macros held off the tree by pre_cts.tcl
+set pins_by_macro [dict create]
+set net_by_macro [dict create]
+if {[info exists ::vlc_macro_clock_pins]} {
   foreach entry $::vlc_macro_clock_pins {
     lassign $entry inst_name pin_name old_net
     dict lappend pins_by_macro $inst_name $pin_name
     dict set net_by_macro $inst_name $old_net
   }
-
-  # Clock pins by macro, with the clock net they left
-  dict for {inst_name pin_names} $pins_by_macro {
-    set old_net [dict get $net_by_macro $inst_name]
-    set inst [$block findInst $inst_name]
-    set pin [$inst findITerm [lindex $pin_names 0]]
-    lassign [$pin getAvgXY] found px py
-    if {!$found} {
-      lassign [$inst getLocation] px py
-    }
-
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-      lassign $leaf driver x y ancestry
-      if {$old_net ni $ancestry} {
-        continue
-      }
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $driver
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "post_cts: no leaf of $old_net found for $inst_name"
-    }
-    set parent [[$best findITerm A] getNet]
-
-    # New leaf buffer beside the pins, legalized by the placement below
-    set name "clkbuf_regfile_[string map {/ _} $inst_name]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block "${name}_clk"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach pin_name $pin_names {
-      [$inst findITerm $pin_name] connect $net
-    }
-    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "post_cts: %s clocked by %s from %s, %.1f um from the nearest leaf" $inst_name $name \
-      [$parent getName] [expr {$best_distance / double($dbu)}]]
-  }
-  global_connect
 }
+
+# Register files
+set blocks {}
+dict for {inst_name pin_names} $pins_by_macro {
+  set inst [$block findInst $inst_name]
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+    lappend blocks $inst_name
+    continue
+  }
+  set old_net [dict get $net_by_macro $inst_name]
+  lassign [vlc_pin_location $inst [lindex $pin_names 0]] px py
+
+  set best ""
+  set best_distance 0
+  foreach entry $tree {
+    lassign $entry driver x y ancestry sinks
+    if {$sinks == 0 || $old_net ni $ancestry} {
+      continue
+    }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no leaf of $old_net found for $inst_name"
+  }
+  set parent [[$best findITerm A] getNet]
+  set name [vlc_macro_buffer $inst $pin_names $parent $px $py]
+  puts [format "post_cts: %s clocked by %s from %s, %.1f um from the nearest leaf" $inst_name $name \
+    [$parent getName] [expr {$best_distance / double($dbu)}]]
+}
+global_connect
 
 # Chains again, leaf by leaf
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -129,6 +143,167 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Lanes
+# The lanes' pins hang on a trunk buffer of their own, tapped from the top's tree near the
+# lanes' middle, so that they add one load to the tree. Each pin then has a buffer beside
+# it, and buffers are added ahead of it, one a round, until the pin's arrival plus the
+# lane's insertion delay (from its slow view) reaches the top's mean register arrival.
+# Where the lanes are late even so, the rest of the top's tree goes behind buffers at the tap.
+proc vlc_mean_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc vlc_buffer_ahead {head_name name x y} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $head_name] findITerm A]
+  set buffer [odb::dbInst_create $block $::vlc_buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
+
+if {[llength $blocks] > 0} {
+  set mean [vlc_mean_arrival]
+
+  # Insertion delay of the lane's tree
+  set master [[[$block findInst [lindex $blocks 0]] getMaster] getName]
+  set insertion ""
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[string match "*${master}_slow.lib" $file]} {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion
+    }
+  }
+  if {$insertion eq ""} {
+    error "post_cts: no insertion delay for $master in SLOW_LIB_FILES"
+  }
+
+  # Trunk tap near the lanes' middle, two buffers and some wire ahead of the target
+  set cx 0
+  set cy 0
+  foreach inst_name $blocks {
+    set inst [$block findInst $inst_name]
+    lassign [vlc_pin_location $inst [lindex [dict get $pins_by_macro $inst_name] 0]] px py
+    set cx [expr {$cx + $px / [llength $blocks]}]
+    set cy [expr {$cy + $py / [llength $blocks]}]
+  }
+  set old_net [dict get $net_by_macro [lindex $blocks 0]]
+  set target [expr {$mean - $insertion - 80.0}]
+  set tap [$block findNet $old_net]
+  set best_cost ""
+  foreach entry $tree {
+    lassign $entry driver x y ancestry sinks net
+    if {$old_net ni $ancestry} {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    if {$arrival > $target} {
+      continue
+    }
+    set distance [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]
+    set cost [expr {$target - $arrival + 0.3 * $distance}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set tap $net
+      set best_cost $cost
+    }
+  }
+  set trunk [odb::dbInst_create $block $::vlc_buffer_master clkbuf_lanes]
+  set trunk_net [odb::dbNet_create $block clkbuf_lanes_clk]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $tap
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation [expr {int($cx)}] [expr {int($cy)}]
+  $trunk setPlacementStatus PLACED
+  puts "post_cts: lane trunk tapped at [$tap getName]"
+
+  set chains [dict create]
+  foreach inst_name $blocks {
+    set inst [$block findInst $inst_name]
+    set pin_names [dict get $pins_by_macro $inst_name]
+    lassign [vlc_pin_location $inst [lindex $pin_names 0]] px py
+    set name [vlc_macro_buffer $inst $pin_names $trunk_net $px $py]
+    dict set chains $inst_name [list $name $px $py 0]
+  }
+
+  # Top's tree behind the tap while the latest lane is late, one buffer a round
+  lassign [[[vlc_driver $tap] getInst] getLocation] tap_x tap_y
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set mean [vlc_mean_arrival]
+    set latest 0
+    dict for {inst_name chain} $chains {
+      set arrival [get_property [get_pins $inst_name/[lindex [dict get $pins_by_macro $inst_name] 0]] arrival_max_rise]
+      set latest [expr {max($latest, $arrival + $insertion)}]
+    }
+    if {$latest < $mean + 20.0} {
+      break
+    }
+    set buffer [odb::dbInst_create $block $::vlc_buffer_master clkbuf_top_delay$round]
+    set net [odb::dbNet_create $block clkbuf_top_delay${round}_clk]
+    $net setSigType CLOCK
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: top's tree one buffer later, the latest lane %.0f ps against a mean of %.0f ps" $latest $mean]
+  }
+
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -placement
+    set mean [vlc_mean_arrival]
+    set added 0
+    dict for {inst_name chain} $chains {
+      lassign $chain name px py count
+      set arrival [get_property [get_pins $inst_name/[lindex [dict get $pins_by_macro $inst_name] 0]] arrival_max_rise]
+      if {$arrival + $insertion + 20.0 > $mean} {
+        continue
+      }
+      set delay_name "clkbuf_macro_${inst_name}_delay$count"
+      vlc_buffer_ahead [lindex [dict get $chains $inst_name] 0] $delay_name $px $py
+      dict set chains $inst_name [list $delay_name $px $py [expr {$count + 1}]]
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set mean [vlc_mean_arrival]
+  dict for {inst_name chain} $chains {
+    lassign $chain name px py count
+    set arrival [get_property [get_pins $inst_name/[lindex [dict get $pins_by_macro $inst_name] 0]] arrival_max_rise]
+    puts [format "post_cts: %s clock pin at %.0f ps behind %d buffers, %.0f ps with its insertion; top registers' mean %.0f ps" \
+      $inst_name $arrival [expr {$count + 2}] [expr {$arrival + $insertion}] $mean]
+  }
+
+  # Port budgets again with the lanes on the tree
+  read_sdc $::env(PROJECT_SDC)
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 repair_timing_helper
 detailed_placement

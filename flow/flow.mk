@@ -27,9 +27,10 @@ orfs = env -u SIGNOFF_MODE -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-director
   VERILOG_FILES='$(addprefix $(FLOW_REPO)/,$(2))'
 
 # Clock tree, global route, detailed route and the final stage, at both levels
-# (LEVEL, its ORFS call, its stamps, the hash of its placement, hooks of each stage)
+# (LEVEL, its folder, its stamps, the hash of its placement, its global route hook and its own
+# clock tree hook)
 define flow_back_end
-$(1)_CTS_HASH := $$(call flow_text_hash,$(4) $$(call flow_hash,flow/$(2)/back_end.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl))
+$(1)_CTS_HASH := $$(call flow_text_hash,$(4) $$(call flow_hash,flow/$(2)/back_end.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_stitch.tcl $(6)))
 $(1)_GRT_HASH := $$(call flow_text_hash,$$($(1)_CTS_HASH) $$(call flow_hash,$(5)))
 $(1)_ROUTE_HASH := $$($(1)_GRT_HASH)
 $(1)_FINAL_HASH := $$(call flow_text_hash,$$($(1)_ROUTE_HASH) $$(call flow_hash,flow/scripts/pre_final_report.tcl))
@@ -194,7 +195,7 @@ ci-lane-place: lane-global-place
 	grep -q "ci_checks: pass" $(LANE_WORK)/ci_checks.log
 	$(call flow_checks,$(LANE_ORFS),$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_WORK),CHECK_STAGE=global)
 
-$(eval $(call flow_back_end,CLUSTER,cluster,$(CLUSTER_STAMPS),$(CLUSTER_PLACE_HASH),flow/scripts/cluster_route.tcl,))
+$(eval $(call flow_back_end,CLUSTER,cluster,$(CLUSTER_STAMPS),$(CLUSTER_PLACE_HASH),flow/scripts/cluster_route.tcl,flow/scripts/post_cts_blocks.tcl))
 
 .PHONY: lane-cts lane-grt lane-route lane-final cluster-cts cluster-grt cluster-route cluster-final
 lane-cts: $(LANE_STAMPS)/cts-$(LANE_CTS_HASH)
@@ -210,3 +211,9 @@ cluster-final: $(CLUSTER_STAMPS)/final-$(CLUSTER_FINAL_HASH)
 .PHONY: cluster-bumps
 cluster-bumps: cluster-floorplan
 	$(call flow_run,$(CLUSTER_ORFS),bump_sources,$(CLUSTER_RESULTS)/2_floorplan.odb,BUMP_FILE=$(FLOW_REPO)/signoff/cluster_bumps.toml)
+
+# Outline and pin positions of both levels for the specification, from the final layouts
+.PHONY: pin-tables
+pin-tables: lane-final cluster-final
+	$(call flow_run,$(LANE_ORFS),pin_table,$(LANE_RESULTS)/6_final.odb,PIN_TABLE=$(FLOW_REPO)/doc/pins_lane.rst)
+	$(call flow_run,$(CLUSTER_ORFS),pin_table,$(CLUSTER_RESULTS)/6_final.odb,PIN_TABLE=$(FLOW_REPO)/doc/pins_cluster.rst)

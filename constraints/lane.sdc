@@ -40,8 +40,6 @@ if {![info exists ::env(LANE_VIEWS)] || !$::env(LANE_VIEWS)} {
 set_load 5 [all_outputs]
 
 # Test pins
-# scan_mode only steers the top's reset synchronizers and is 0 in every mode here.
-set_case_analysis 0 [get_ports scan_mode]
 # scan_en selects the scan path in every flop and opens every clock gate.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]

@@ -384,7 +384,6 @@ Pin                 Width Dir  Use
 ``done_count``      6     out  active elements, 0 to 32
 ``done_data``       32    out  reduction sum in the final revision, else 0
 ``scan_en``         1     in   scan shift enable
-``scan_mode``       1     in   scan test mode
 ``scan_in``         4     in   chain inputs
 ``scan_out``        4     out  chain outputs
 =================== ===== ==== ==============================================

@@ -37,8 +37,13 @@ load_ff = 5.0
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["done_data"]
+reason = "done_data carries the reduction sum of the final revision, which keeps the lane's pins; the base revision drives it with 0"
+
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"

@@ -45,6 +45,27 @@ proc ::vlc_scan_order {flops order} {
   return [lmap entry $keyed {lindex $entry end}]
 }
 
+# A buffer between a port and the chain, beside the port, so that no port meets a flop directly
+proc ::vlc_port_buffer {bterm name input {output ""}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block "${name}_out"]
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set pins [$bterm getBPins]
+  if {[llength $pins] > 0 && [[lindex $pins 0] getPlacementStatus] ne "NONE"} {
+    set box [[lindex $pins 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+  } else {
+    set core [$block getCoreArea]
+    $buffer setLocation [$core xMin] [$core yMin]
+  }
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 proc ::vlc_scan_stitch {order} {
   set block [ord::get_db_block]
   set chains_by_clock [dict create]
@@ -83,12 +104,16 @@ proc ::vlc_scan_stitch {order} {
         error "scan_stitch: chain $chain has no scan_in or scan_out port"
       }
 
-      # Start behind the port's input buffer, if the flow has put one there
-      set previous [$scan_in getNet]
-      foreach iterm [$previous getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      # Start behind the port's input buffer, with a new one if the flow has put none there
+      set port_net [$scan_in getNet]
+      set previous ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
           set previous [[[$iterm getInst] findITerm Y] getNet]
         }
+      }
+      if {$previous eq ""} {
+        set previous [::vlc_port_buffer $scan_in "scan_in_buffer$chain" $port_net]
       }
 
       foreach inst $members {
@@ -119,7 +144,9 @@ proc ::vlc_scan_stitch {order} {
       } else {
         set tie_net $port_net
         $scan_out disconnect
-        $scan_out connect $previous
+        set buffered [odb::dbNet_create $block "scan_out_buffered$chain"]
+        $scan_out connect $buffered
+        ::vlc_port_buffer $scan_out "scan_out_buffer$chain" $previous $buffered
       }
       foreach iterm [$tie_net getITerms] {
         if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {

@@ -25,12 +25,12 @@ module vlc_fma_tree (
   // Each negative row is written as -2^25 + q + 1. The -2^25 terms become an inverted
   // sign bit per row plus one constant, so the whole tree is exact modulo 2^75.
   function automatic logic [W-1:0] sign_constant();
-    logic [W-1:0] total;
-    total = '0;
+    logic [W-1:0] constant_sum;
+    constant_sum = '0;
     for (int i = 0; i < 12; i++) begin
-      total = total - (W'(1) << (25 + 2 * i));
+      constant_sum = constant_sum - (W'(1) << (25 + 2 * i));
     end
-    return total;
+    return constant_sum;
   endfunction
 
   localparam logic [W-1:0] SIGN_CONSTANT = sign_constant();

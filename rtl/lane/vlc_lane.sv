@@ -40,7 +40,6 @@ module vlc_lane
   output logic [5:0]    done_count,
   output logic [31:0]   done_data,
   input  logic          scan_en,
-  input  logic          scan_mode,
   input  logic [3:0]    scan_in,
   output logic [3:0]    scan_out
 );

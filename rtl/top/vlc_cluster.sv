@@ -327,7 +327,6 @@ module vlc_cluster
     .done_count    (done_count[0]),
     .done_data     (done_data[0]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[4 * 0 +: 4]),
     .scan_out      (scan_out[4 * 0 +: 4])
   );
@@ -366,7 +365,6 @@ module vlc_cluster
     .done_count    (done_count[1]),
     .done_data     (done_data[1]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[4 * 1 +: 4]),
     .scan_out      (scan_out[4 * 1 +: 4])
   );
@@ -405,7 +403,6 @@ module vlc_cluster
     .done_count    (done_count[2]),
     .done_data     (done_data[2]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[4 * 2 +: 4]),
     .scan_out      (scan_out[4 * 2 +: 4])
   );
@@ -444,7 +441,6 @@ module vlc_cluster
     .done_count    (done_count[3]),
     .done_data     (done_data[3]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[4 * 3 +: 4]),
     .scan_out      (scan_out[4 * 3 +: 4])
   );

@@ -74,7 +74,6 @@ module tb_vlc_lane;
     .done_count   (done_count),
     .done_data    (done_data),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
     .scan_in      (4'd0),
     .scan_out     (scan_out)
   );

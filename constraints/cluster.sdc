@@ -93,6 +93,12 @@ set_output_delay {*}$outside -min 0 $lsu_out
 
 set_input_delay {*}$outside -max $test_budget $test_in
 set_input_delay {*}$outside -min 0 $test_in
+# scan_en switches only between shifts, and sign-off holds it constant in each mode. The
+# flow's own mode leaves it free for the hold repair of shift paths, and gives it no setup
+# budget, so that repair does not chase its 5,000 loads at the functional period.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $test_budget $test_out
 set_output_delay {*}$outside -min 0 $test_out
 

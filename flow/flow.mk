@@ -27,15 +27,15 @@ orfs = env -u SIGNOFF_MODE -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-director
   VERILOG_FILES='$(addprefix $(FLOW_REPO)/,$(2))'
 
 # Clock tree, global route, detailed route and the final stage, at both levels
-# (LEVEL, its folder, its stamps, the hash of its placement, its global route hook and its own
-# clock tree hook)
+# (LEVEL, its folder, its stamps, the hash of its placement, its global route hook, its own
+# clock tree hook, and a stamp that its tree also waits for)
 define flow_back_end
-$(1)_CTS_HASH := $$(call flow_text_hash,$(4) $$(call flow_hash,flow/$(2)/back_end.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_stitch.tcl $(6)))
+$(1)_CTS_HASH := $$(call flow_text_hash,$(4) $(notdir $(7)) $$(call flow_hash,flow/$(2)/back_end.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_stitch.tcl $(6)))
 $(1)_GRT_HASH := $$(call flow_text_hash,$$($(1)_CTS_HASH) $$(call flow_hash,$(5)))
 $(1)_ROUTE_HASH := $$($(1)_GRT_HASH)
 $(1)_FINAL_HASH := $$(call flow_text_hash,$$($(1)_ROUTE_HASH) $$(call flow_hash,flow/scripts/pre_final_report.tcl))
 
-$(3)/cts-$$($(1)_CTS_HASH): $(3)/place-$(4)
+$(3)/cts-$$($(1)_CTS_HASH): $(3)/place-$(4) $(7)
 	rm -f $(3)/cts-* $(3)/grt-* $(3)/route-* $(3)/final-*
 	$$($(1)_ORFS_BACK) clean_cts
 	$$($(1)_ORFS_BACK) do-cts
@@ -101,25 +101,33 @@ lane-place: $(LANE_STAMPS)/place-$(LANE_PLACE_HASH)
 
 $(eval $(call flow_back_end,LANE,lane,$(LANE_STAMPS),$(LANE_PLACE_HASH),,))
 
-# Lane views for the cluster, one corner a session, from the routed lane
-# (LANE_VIEW_SOURCE=4_cts or 3_place gives early views from the lane with its tree or placed)
-LANE_VIEWS := $(LANE_WORK)/views
-LANE_VIEW_SOURCE ?= 6_final
-LANE_VIEW_STAMP := $(if $(filter 3_place,$(LANE_VIEW_SOURCE)),place-$(LANE_PLACE_HASH),$(if $(filter 4_cts,$(LANE_VIEW_SOURCE)),cts-$(LANE_CTS_HASH),final-$(LANE_FINAL_HASH)))
-LANE_VIEWS_HASH := $(call flow_text_hash,$(LANE_VIEW_STAMP) $(call flow_hash,flow/scripts/lane_views.tcl))
+# Lane views for the cluster, one corner a session
+# The early views come from the lane with its tree and let the cluster floorplan and place
+# while the lane routes. The cluster's tree and later stages read the views from the
+# routed lane, whose abstract must equal the early one.
+define lane_views
+$(1)_HASH := $$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/lane_views.tcl))
 
-$(LANE_STAMPS)/views-$(LANE_VIEWS_HASH): $(LANE_STAMPS)/$(LANE_VIEW_STAMP)
-	rm -f $(LANE_STAMPS)/views-*
-	mkdir -p $(LANE_VIEWS)
+$(LANE_STAMPS)/$(2)-$$($(1)_HASH): $(LANE_STAMPS)/$(3)
+	rm -f $(LANE_STAMPS)/$(2)-*
+	mkdir -p $(4)
 	for corner in slow fast typical; do \
-	  $(LANE_ORFS) run CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' LANE_VIEWS=1 VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
-	    VIEW_DIR=$(LANE_VIEWS) RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/lane_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  $(LANE_ORFS) run CORNERS=$$$$corner TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' LANE_VIEWS=1 VIEW_SOURCE=$(5) \
+	    VIEW_DIR=$(4) RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/lane_views.tcl \
+	    RUN_LOG_NAME_STEM=$(2)_$$$$corner || exit 1; \
 	done
-	touch $@
+	touch $$@
+endef
 
-.PHONY: lane-views
+LANE_VIEWS := $(LANE_WORK)/views
+LANE_EARLY_VIEWS := $(LANE_WORK)/views_early
+$(eval $(call lane_views,LANE_EARLY_VIEWS,views_early,cts-$(LANE_CTS_HASH),$(LANE_EARLY_VIEWS),4_cts))
+$(eval $(call lane_views,LANE_VIEWS,views,final-$(LANE_FINAL_HASH),$(LANE_VIEWS),6_final))
+
+.PHONY: lane-views lane-early-views
+lane-early-views: $(LANE_STAMPS)/views_early-$(LANE_EARLY_VIEWS_HASH)
 lane-views: $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
+	diff $(LANE_EARLY_VIEWS)/vlc_lane.lef $(LANE_VIEWS)/vlc_lane.lef
 
 # Cluster
 CLUSTER_WORK := $(FLOW_WORK)/cluster
@@ -129,11 +137,11 @@ CLUSTER_ORFS_BACK = $(call orfs,cluster,$(CLUSTER_RTL),back_end.mk) NUM_CORES=$(
 CLUSTER_STAMPS := $(CLUSTER_WORK)/stamps
 
 CLUSTER_SYNTH_HASH := $(call flow_text_hash,$(call flow_hash,$(CLUSTER_RTL) constraints/cluster.sdc flow/cluster/config.mk) $(CLUSTER_RTL) $(FLOW_DONT_USE))
-CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(LANE_VIEWS_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
+CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(LANE_EARLY_VIEWS_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
 CLUSTER_PLACE_HASH := $(call flow_text_hash,$(CLUSTER_FLOORPLAN_HASH) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
 
 # Synthesis reads the lane only as a black box; its views' content enters at the floorplan.
-$(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): | $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
+$(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): | $(LANE_STAMPS)/views_early-$(LANE_EARLY_VIEWS_HASH)
 	ls $(CLUSTER_RTL) constraints/cluster.sdc >/dev/null
 	mkdir -p $(CLUSTER_STAMPS)
 	rm -f $(CLUSTER_STAMPS)/*
@@ -141,7 +149,7 @@ $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): | $(LANE_STAMPS)/views-$(LANE_VIE
 	$(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
-$(CLUSTER_STAMPS)/floorplan-$(CLUSTER_FLOORPLAN_HASH): $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH) $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
+$(CLUSTER_STAMPS)/floorplan-$(CLUSTER_FLOORPLAN_HASH): $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH) $(LANE_STAMPS)/views_early-$(LANE_EARLY_VIEWS_HASH)
 	rm -f $(CLUSTER_STAMPS)/floorplan-* $(CLUSTER_STAMPS)/place-* $(CLUSTER_STAMPS)/cts-* $(CLUSTER_STAMPS)/grt-* $(CLUSTER_STAMPS)/route-* $(CLUSTER_STAMPS)/final-*
 	$(CLUSTER_ORFS) do-floorplan
 	touch $@
@@ -195,7 +203,7 @@ ci-lane-place: lane-global-place
 	grep -q "ci_checks: pass" $(LANE_WORK)/ci_checks.log
 	$(call flow_checks,$(LANE_ORFS),$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_WORK),CHECK_STAGE=global)
 
-$(eval $(call flow_back_end,CLUSTER,cluster,$(CLUSTER_STAMPS),$(CLUSTER_PLACE_HASH),flow/scripts/cluster_route.tcl,flow/scripts/post_cts_blocks.tcl))
+$(eval $(call flow_back_end,CLUSTER,cluster,$(CLUSTER_STAMPS),$(CLUSTER_PLACE_HASH),flow/scripts/cluster_route.tcl,flow/scripts/post_cts_blocks.tcl,$(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)))
 
 .PHONY: lane-cts lane-grt lane-route lane-final cluster-cts cluster-grt cluster-route cluster-final
 lane-cts: $(LANE_STAMPS)/cts-$(LANE_CTS_HASH)

@@ -1,4 +1,5 @@
-include = "signoff/cluster.limits.toml"
+# The chip's bumps as feed points for the drop analysis come from flow/scripts/bump_sources.tcl.
+include = ["signoff/cluster.limits.toml", "signoff/cluster_bumps.toml"]
 design = "designs/cluster.json"
 patience = 4
 

@@ -4,6 +4,9 @@
 # (and do not rerun) synthesis and placement.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# The lane's views from its routed database
+LANE_VIEWS := $(REPO_ROOT)/build/flow/lane/views
+
 # Clock tree and repair
 # The tree is BUFx12 on M5, and the register files join the register tree after it
 # (pre_cts.tcl). Port budgets need the built tree, so the stock repair in the tree step

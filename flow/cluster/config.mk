@@ -1,6 +1,7 @@
 # vlc_cluster, the top with four hardened lanes
 REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-LANE_VIEWS := $(REPO_ROOT)/build/flow/lane/views
+# The lane's early views (from its tree stage) serve up to placement; back_end.mk takes the final ones.
+LANE_VIEWS := $(REPO_ROOT)/build/flow/lane/views_early
 
 export PLATFORM = asap7
 export DESIGN_NAME = vlc_cluster

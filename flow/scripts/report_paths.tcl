@@ -1,10 +1,22 @@
-# Worst setup paths of a placed level at each corner, with their logic depth
+# Worst setup paths of a level at each corner, with their logic depth
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
+
+# Propagated clocks once the tree is built, extracted parasitics on the final database
+set stage [file rootname [file tail $::env(CHECK_ODB)]]
+if {[regexp {^[456]_} $stage]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+set spef [file join [file dirname $::env(CHECK_ODB)] 6_final.spef]
+if {$stage eq "6_final" && [file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # WNS and TNS over endpoints, one corner at a time
 foreach corner $::env(CORNERS) {

@@ -9,7 +9,7 @@ RTL := $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci lint function mutants early model-unit reset-x clean
+.PHONY: all ci lint function mutants early model-unit reset-x signoff final-checks clean
 
 all: lint
 
@@ -51,12 +51,31 @@ reset-x:
 
 # Continuous integration
 ci: reset-x
-	signoff run signoff/lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-lane
-	signoff run signoff/cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
+	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-lane
+	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
 	$(MAKE) early
+
+# Sign-off of both levels from the committed files: layouts to GDS, the lane's views, the
+# command at each level, then our own checks. Every check runs; the target fails at the end
+# if any of them failed.
+signoff: lane-final lane-views cluster-final
+	status=0; \
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/lane || status=1; \
+	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/cluster || status=1; \
+	$(MAKE) -k reset-x scan-shift flat-timing final-checks || status=1; \
+	exit $$status
+
+# Utilization, Vt mix and the floorplan rules on the final layouts
+final-checks: lane-final cluster-final
+	$(call flow_run,$(LANE_ORFS),check_floorplan,$(LANE_RESULTS)/6_final.odb,,final)
+	$(call flow_run,$(LANE_ORFS),vt_mix,$(LANE_RESULTS)/6_final.odb,,final)
+	$(call flow_run,$(CLUSTER_ORFS),check_floorplan,$(CLUSTER_RESULTS)/6_final.odb,,final)
+	$(call flow_run,$(CLUSTER_ORFS),vt_mix,$(CLUSTER_RESULTS)/6_final.odb,,final)
 
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include tests/scan/scan.mk
+-include flow/flat_timing.mk
 
 clean:
 	rm -rf build/*

@@ -32,6 +32,23 @@ if {$::env(VIEW_SOURCE) eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 report_clock_min_period
 write_timing_model -scene $view_corner -library_name vlc_lane_$view_corner $::env(VIEW_DIR)/vlc_lane_$view_corner.lib
+# The abstract's obstructions cover the whole outline on every layer, so that the views
+# from the tree stage and from the routed lane give the cluster the same abstract.
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/vlc_lane.lef
+  set lef $::env(VIEW_DIR)/vlc_lane.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  0 0 %g %g ;" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set start [string first "  OBS" $text]
+  if {$start < 0} {
+    error "lane_views: no obstructions in $lef"
+  }
+  set obstructions [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} [string range $text $start end] $outline]
+  set channel [open $lef w]
+  puts -nonewline $channel "[string range $text 0 [expr {$start - 1}]]$obstructions"
+  close $channel
 }

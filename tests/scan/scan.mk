@@ -1,0 +1,47 @@
+# Scan chain trace and shift simulation of the lane and cluster netlists
+
+# Databases (.odb) or netlists (.v)
+SCAN_LANE_NETLIST ?= build/flow/lane/results/asap7/lane/base/6_final.odb
+SCAN_CLUSTER_NETLIST ?= build/flow/cluster/results/asap7/cluster/base/6_final.odb
+# Icarus starts the lane from X in every flop. It takes minutes to compile the cluster,
+# so Verilator runs that level from a random initial state.
+SCAN_LANE_SIM ?= icarus
+SCAN_CLUSTER_SIM ?= verilator
+SCAN_RUN = LANE_NETLIST=$(SCAN_LANE_NETLIST) CLUSTER_NETLIST=$(SCAN_CLUSTER_NETLIST) sh tests/scan/run.sh
+
+.PHONY: scan-shift scan-lane scan-cluster
+
+# Each level passes, then fails on copies of its netlist with a broken chain. The lane has
+# no synchronizer, so only the cluster is given one at the end of a chain.
+define scan_lane_steps
+	SCAN_SIM=$(SCAN_LANE_SIM) $(SCAN_RUN) lane
+	if SCAN_SIM=$(SCAN_LANE_SIM) $(SCAN_RUN) lane --fault cut > build/scan/lane-fault.log 2>&1; then \
+	  echo "scan-lane passed a netlist with an open scan input"; exit 1; fi
+	grep -q "^SCAN TRACE FAIL" build/scan/lane-fault.log
+	grep -q "^SCAN SHIFT FAIL" build/scan/lane-fault.log
+	echo "SCAN FAULT PASS lane: open scan input caught by trace and shift" | tee -a build/scan/lane/summary.log
+endef
+
+define scan_cluster_steps
+	SCAN_SIM=$(SCAN_CLUSTER_SIM) $(SCAN_RUN) cluster
+	if SCAN_SIM=$(SCAN_CLUSTER_SIM) $(SCAN_RUN) cluster --fault swap > build/scan/cluster-fault.log 2>&1; then \
+	  echo "scan-cluster passed a netlist with swapped scan inputs"; exit 1; fi
+	grep -q "^SCAN TRACE FAIL" build/scan/cluster-fault.log
+	grep -q "^SCAN SHIFT FAIL" build/scan/cluster-fault.log
+	if $(SCAN_RUN) cluster --fault sync --trace-only > build/scan/cluster-sync.log 2>&1; then \
+	  echo "scan-cluster passed a chain that ends on a synchronizer"; exit 1; fi
+	grep -q "ends on the first stage of synchronizer" build/scan/cluster-sync.log
+	echo "SCAN FAULT PASS cluster: swapped scan inputs caught by trace and shift, synchronizer at a chain end by trace" \
+	  | tee -a build/scan/cluster/summary.log
+endef
+
+scan-lane:
+	$(scan_lane_steps)
+
+scan-cluster:
+	$(scan_cluster_steps)
+
+# One level after the other, since each simulator build takes three threads
+scan-shift:
+	$(scan_lane_steps)
+	$(scan_cluster_steps)

@@ -167,8 +167,15 @@ Clocking, reset and test
 ------------------------
 
 One ``clk`` tree at the top drives the four lane clock pins and the top's own
-registers, balanced against the lanes' internal insertion delay (a budget of
-about 200 ps). ``pclk`` has a small tree beside the APB logic. Clock gates are
+registers, balanced against the lanes' internal insertion delay. Each lane has
+its own tree of about 240 ps at SS, and its Liberty view states it. At the top
+the lanes hang on a trunk buffer of their own, tapped near the root, with a
+buffer beside each lane pin and more buffers ahead of it (or ahead of the rest
+of the top's tree) until every lane's pin arrival plus its insertion delay is
+within 20 ps of the top's mean register arrival. The register files are taken
+off the tree while it is built and get a clock buffer each, fed from the net
+above the nearest leaf, so that they are clocked with the flops around them.
+``pclk`` has a small tree beside the APB logic. Clock gates are
 the kit's ``ICGx1`` behind a wrapper, with ``scan_en`` on their test enable,
 and every enable includes its domain's synchronous reset.
 
@@ -189,8 +196,12 @@ The lane's grid is M1 and M2 rails with M5 and M6 straps, which also cross
 the macros' M4 supply pins. The cluster's grid is an M8 and M9 mesh that
 reaches each lane's M6 straps through stacked vias with only small M7 pads,
 so the M7 tracks stay free for the chip's L2 buses. It is fed at the chip's
-bump pads, each given to sign-off as several points along the straps under
-the pad. The 3% static drop is shared out as 0.75% inside the lane and 2.25%
+bump pads, which stand on a square grid of 49.07 um (an eighth of the
+cluster's width) from (24.54, 24.54) um, VDD and VSS alternating like a
+checkerboard, 16 bumps each, with pads 16 um square. M9 runs at a quarter of
+the bump pitch, so every pad covers a strap of its own net. Each pad is given
+to sign-off as points every 4 um along the straps of its net under it, not as
+one point. The 3% static drop is shared out as 0.75% inside the lane and 2.25%
 for the cluster down to the lane pins, since the drops of the two levels add.
 Macro power for the drop is 4 mW for each 128 x 64 macro and 3 mW for each
 64 x 64.
@@ -295,3 +306,22 @@ Run                Covers
 
 The load buffer and the lane's issue pipeline are also model-checked in
 Murphi (``make model``), as described in :doc:`model_checks`.
+
+Outline and pins
+----------------
+
+The outlines and pin positions below are those of the base revision's final
+layouts. They are frozen with the RTL, and the final revision must keep them
+exactly, so that the lane's abstract and the cluster's place in the chip stay
+as they are. The tables are generated from the layouts (``make pin-tables``).
+
+Lane
+~~~~
+
+.. include:: pins_lane.rst
+
+Cluster
+~~~~~~~
+
+.. include:: pins_cluster.rst
+

@@ -8,8 +8,16 @@ lane synthesis x3   synthesis --         --        --     --        --    5,643 
 lane-place-1        placed    +62.1      0         met    --        --    13,472 (die) :doc:`lane-place-1`
 cluster-place-0     global    +14.2      0         --     --        --    74,066 (die) :doc:`cluster-place-1`
 cluster-place-1     placed    +92.4      0         --     --        --    77,058 (die) :doc:`cluster-place-1`
+lane-cts-1          tree      no fail    0         6,639  --        --    +8.3% cells  :doc:`lane-cts`
+lane-cts-3          tree      no fail    0         2,084  --        --    +2.6% cells  :doc:`lane-cts`
+cluster-cts-1..3    tree      -408       --        --     --        --    --           :doc:`cluster-cts`
+lane-route-1        GDS       signoff    --        --     0         0     13,472 (die) :doc:`lane-route-1` (netlist lost its function)
+lane-final-2        GDS       +11.3      0         +1.5   0         0     13,472 (die) :doc:`lane-final-2`
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
-WNS and TNS are setup at SS, ideal clocks, 5% OCV and 30 ps uncertainty. Hold
-is at FF before the clock tree. The area of a synthesis run is the cell area
-with the macros; that of a placed run is the die.
+WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal
+clocks before the tree and from sign-off's extraction on a final run. Hold is
+the worst slack at FF, or for a tree run the hold buffers that repair added.
+Overflow is the global router's, DRC the detailed router's count. The area of a
+synthesis run is the cell area with the macros; that of a placed run is the
+die.

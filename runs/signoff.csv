@@ -1,0 +1,36 @@
+name,figure,value
+lane,bench_chained_groups_per_cycle,3.2
+lane,bench_chained_vd_groups_per_cycle,3.2
+lane,bench_chained_vd_window_end_ns,8057.5
+lane,bench_chained_vd_window_start_ns,6946.5
+lane,bench_chained_vs2_groups_per_cycle,3.2
+lane,bench_chained_vs2_window_end_ns,6595.5
+lane,bench_chained_vs2_window_start_ns,5484.5
+lane,bench_chained_window_end_ns,4560.1
+lane,bench_chained_window_start_ns,2338.1
+lane,bench_compare_use_elements_per_cycle,6.184
+lane,bench_compare_use_window_end_ns,10988.3
+lane,bench_compare_use_window_start_ns,8766.3
+lane,bench_cycles,9338
+lane,bench_dense_elements_per_cycle,8
+lane,bench_dense_window_end_ns,4417.9
+lane,bench_dense_window_start_ns,1751.5
+lane,bench_load_drain_groups_per_cycle,0.97
+lane,bench_sparse_compare_use_groups_per_cycle,2.912
+lane,bench_sparse_compare_use_window_end_ns,14555.8
+lane,bench_sparse_compare_use_window_start_ns,13444.8
+lane,bench_sparse_groups_per_cycle,4
+lane,bench_sparse_window_end_ns,8015.3
+lane,bench_sparse_window_start_ns,5348.9
+lane,cell_area_um2,4793.69
+lane,core_area_um2,12947
+lane,die_area_um2,13471.9
+lane,excepted_endpoints,0
+lane,exceptions,2
+lane,hold_slack_ns,0.001543
+lane,period_ns,1.111
+lane,power_mw,50.9303
+lane,setup_slack_ns,0.011263
+lane,synth_cells,37608
+lane,timed_endpoints,18790
+lane,wire_length_um,195044

@@ -12,49 +12,67 @@ proportion to its active elements. The block repeats 128 times on the chip.
 
 The placed cluster (392.58 x 196.29 um): the control strip along the north
 edge, the load buffer and store queue macros hanging from it at the west, and
-the four lanes (83.16 x 162 um each, [picture](runs/lane_place.png)) in one
+the four lanes (83.16 x 162 um each, [routed lane](runs/lane_final.png)) in one
 row below.
 
-**Status: not signed off.** The base revision is synthesized at full size and
-placed at both levels. Clock tree, routing, GDS and a whole `signoff` run are
-still to come, so no check beyond those below has been made.
+**Status: not signed off.** RTL is frozen at commit 6788ada. The lane is
+routed to GDS and has had a whole `signoff` run, which passed every check but
+static IR drop. The cluster is placed, clock-tree built and globally routed
+with no overflow on the routed lane's views; its detailed route and its whole
+`signoff` run are the open part of the first full pass.
 
 ## Targets
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Dense workload | at least 7.6 elements a cycle | 8.0 | bench `workload` | 5436997 |
-| Sparse workload | at least 3.8 groups a cycle | 4.0 | bench `workload` | 5436997 |
-| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | bench `chain` | 5436997 |
-| Bench against the model | every run passes | 12 of 12 | `signoff` bench, both levels | ecc348d |
-| Mutants | 85% of 30, 70% of 20 in control | cluster 29/30, 20/20; lane 29/30, 16/20 | `signoff` mutants | ecc348d |
-| Line and branch coverage | 90% (from RTL freeze) | passed | `signoff` coverage, cluster | b7114d6 |
-| Lane setup at SS after placement | WNS at least -0.056 ns | +0.062 ns | `lane-place` | 4afd55c |
-| Cluster setup at SS after placement | WNS at least -0.056 ns | +0.092 ns (lane by its placed view: estimate) | `cluster-place` | 7bdd19d |
-| Lane utilization, plan's metric | 44% | 38.8% placed, before the tree and routing | `lane-check` | 4afd55c |
-| SLVT share | at most 35% of cells | 28.4% (lane, placed) | `vt_mix` | 4afd55c |
-| Lane size | about 26,000 cells | 33,145 at `SLOTS` = 2 | `lane-synth` | 681c900 |
+| Dense workload | at least 7.6 elements a cycle | 8.0 | bench `workload` | 6788ada |
+| Sparse workload | at least 3.8 groups a cycle | 4.0 | bench `workload` | 6788ada |
+| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | bench `chain` | 6788ada |
+| Bench against the model | every run passes | 12 of 12, RTL and lane netlist | `signoff` bench, gatesim (lane) | 2b9ec8d |
+| Mutants | 85% of 30, 70% of 20 in control | cluster 29/30, 20/20; lane 29/30, 16/20 | `signoff` mutants (CI) | 2b9ec8d |
+| Line and branch coverage | 90% | lane 100% lines, 99.6% branches; cluster 99.3%, 99.1% | `signoff` coverage (CI) | 2b9ec8d |
+| Lane setup, SS, routed | no negative slack | +11.3 ps | `signoff` lane, [lane-final-2](runs/lane-final-2.rst) | 9610cc5 |
+| Lane hold, FF, routed | no negative slack | +1.5 ps | `signoff` lane | 9610cc5 |
+| Lane clock | skew within 55 ps, slew at most 60 ps | 25.6 ps skew, 19.1 ps slew, 206 ps latency | `signoff` lane | 9610cc5 |
+| Lane utilization, plan's metric | 44% | 41.0% routed (sign-off's metric 46.1%) | `utilization.tcl` | 9610cc5 |
+| SLVT share | at most 35% of cells | 26.7% (lane, routed) | `vt_mix.tcl` | 9610cc5 |
+| Lane DRC, LVS, equivalence | clean | clean (LVS traces metal to pins; the kit has no deck) | `signoff` lane | 9610cc5 |
+| Lane static IR drop | 0.75% | 0.99% VDD, 1.04% VSS: **missed** | `signoff` lane ir | 9610cc5 |
+| Cluster setup, SS, placed | no negative slack | +73.3 ps (ideal clocks) | `report_paths.tcl` | 9610cc5 |
+| Cluster global route (R4) | no overflow in the north strip | 0 overflow on every layer | `cluster-grt` | 2b9ec8d |
+| Cluster routing, timing, IR, DRC | clean | in progress | | |
+| Scan shift | every chain shifts | lane: 4 chains pass | `make scan-lane` | 2b9ec8d |
+| Four-state reset | no unknown control output | pass | `make reset-x` (CI) | 2b9ec8d |
+| Lane size | about 26,000 cells | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |
 | Top size | about 12,000 cells | 28,842 | `cluster-synth` | 681c900 |
-| Static IR drop | 0.75% lane, 2.25% cluster | not run | | |
-| Routing, DRC, LVS, hold at FF | clean | not run | | |
 
 The sizing choice and the counts for one, two and three slots are in
-[runs/sizing.rst](runs/sizing.rst). Open items stand in `signoff/pending`.
+[runs/sizing.rst](runs/sizing.rst). Every run is listed in
+[runs/index.rst](runs/index.rst). Open items stand in `signoff/pending`.
 
 ## Open items and known weaknesses
 
+- The lane's static drop is 0.99% (VDD) and 1.04% (VSS) against its 0.75%
+  share, worst at a register file whose M4 supply pins meet only the thin M5
+  straps. A denser grid over the banks is the fix; it needs a new lane run.
+- The cluster's detailed route, final database, GDS, whole `signoff` run, IR
+  drop at the bumps, flat timing across the hierarchy (`make flat-timing`) and
+  scan shift (`make scan-cluster`) are not yet made on a routed cluster.
+- In one lane run a repair step in the tree or global-route stage changed the
+  function of three registers; sign-off's equivalence and gate-level
+  simulation caught it ([runs/lane-route-1.rst](runs/lane-route-1.rst)). The
+  rebuild passed at every stage, and the cause was not found.
+- Lane hold at FF is +1.5 ps, less than the few ps by which flat timing can
+  read a block's hold worse than the block alone.
 - The lane is 27% and the top more than twice over their planned cell counts,
   and the locked planned sizes are twice the requirements' figures
   (`signoff/pending`, [runs/sizing.rst](runs/sizing.rst)).
-- Five mutants survive the bench with no port-visible test found so far; each
+- Six mutants survive the bench with no port-visible test found so far; each
   is listed with its reason in `signoff/pending`.
-- Clock trees, routing, hold after the tree, IR drop, DRC, LVS and a whole
-  `signoff` run are not done. The cluster's timing rests on the lane's view
-  from its placed database and is an estimate.
 - The senders of the lane's store bus and of the shared load bus act on the
   receiver's registered ready in the same cycle, an exception to the rule that
   every lane pin is registered on both sides (see the interface's lane
-  partition section). Its timing is covered by the placed runs only.
+  partition section).
 - Independent sparse operations that all use one mask register ran at about 13
   cycles each in a probe, against 10 with four registers in turn. No test
   holds this rate.
@@ -63,6 +81,8 @@ The sizing choice and the counts for one, two and three slots are in
   Runs from a reset start are unaffected.
 - The scanner's duplicated select registers are merged by synthesis, so the
   fanout is left to the resizer's buffering.
+- The scan check cannot tell two chains of one clock swapped end for end, and
+  simulates shift only, without delays.
 
 ## Layout of the repository
 
@@ -80,18 +100,27 @@ The sizing choice and the counts for one, two and three slots are in
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
-the lock, design, bench and mutant checks at both levels, the lane through
-global placement with its constraint, macro, supply and floorplan checks, and
-`signoff run --early` at both levels, and the four-state reset simulation
-of the cluster RTL in Icarus (`make reset-x`), which must also fail on an RTL
-copy that loses a reset. A clean run took 28 minutes on this machine with
-other jobs running (commit a75f3bc).
+the lock, design, bench, coverage and mutant checks at both levels, the lane
+through global placement with its constraint, macro, supply and floorplan
+checks, the lane's tree stage and its early views, `signoff run --early` at
+both levels, and the four-state reset simulation of the cluster RTL in Icarus
+(`make reset-x`), which must also fail on an RTL copy that loses a reset. A
+clean run took 38 minutes on this machine with other jobs running (commit
+2b9ec8d).
 
-Other targets: `make lint`, `make lane-place`, `make cluster-place`,
-`make lane-check`, `make model` (Murphi, outside CI), `make model-unit`.
+`make signoff` builds both levels from the committed files to GDS, writes the
+lane's views, runs `signoff` at both levels and then the project's own checks:
+`make scan-shift` (trace and shift of every chain at both levels, each also
+run on a broken netlist that must fail), `make flat-timing` (the cluster with
+its four lanes flat in OpenSTA, every mode and corner, with skew and insertion
+delay across the hierarchy), `make reset-x` and `make final-checks`
+(floorplan rules, utilization and Vt mix on the final layouts). Stages rerun
+only when the content of their inputs changes. Other targets: `make lint`,
+`make lane-place`, `make lane-final`, `make cluster-final`, `make pin-tables`,
+`make cluster-bumps`, `make model` (Murphi, outside CI), `make model-unit`.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform, Yosys with
-`read_slang`, OpenROAD, Verilator and Icarus Verilog, and `rumur` (Debian
-package) for `make model`. Build outputs go to `build/`, which may be a link
-to a cache folder.
+`read_slang`, OpenROAD, OpenSTA, Verilator and Icarus Verilog, and `rumur`
+(Debian package) for `make model`. Build outputs go to `build/`, which may be a
+link to a cache folder.

@@ -13,10 +13,12 @@ lane-cts-3          tree      no fail    0         2,084  --        --    +2.6% 
 cluster-cts-1..3    tree      -408       --        --     --        --    --           :doc:`cluster-cts`
 lane-route-1        GDS       signoff    --        --     0         0     13,472 (die) :doc:`lane-route-1` (netlist lost its function)
 lane-final-2        GDS       +11.3      0         +1.5   0         0     13,472 (die) :doc:`lane-final-2`
+cluster-grt-1       global    +3.7       0         767    0         --    77,058 (die) :doc:`cluster-grt-1`
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal
-clocks before the tree and from sign-off's extraction on a final run. Hold is
+clocks before the tree, the flow's estimate after global route, and sign-off's
+extraction on a final run. Hold is
 the worst slack at FF, or for a tree run the hold buffers that repair added.
 Overflow is the global router's, DRC the detailed router's count. The area of a
 synthesis run is the cell area with the macros; that of a placed run is the

@@ -1,0 +1,43 @@
+Cluster global route 1
+======================
+
+The cluster of commit 9610cc5's RTL and flow (with the lane's abstract of
+commit 2b9ec8d) was floorplanned and placed on the lane's views from its tree
+stage, and taken through its tree and global route on the views from the
+routed lane, with four threads up to placement and eight after it. The stages
+were run through ORFS directly rather than through ``make``, because the
+lane's stamps were stale after a change of the stamp formula; the inputs were
+the committed files.
+
+============================== ==============================================
+Figure                         Value
+============================== ==============================================
+Setup, placed, SS              +73.3 ps, 0 failing (ideal clocks)
+Utilization, plan's metric     20.9% placed
+Lane pins with insertion       432 to 456 ps; top registers' mean 438 ps
+Hold buffers after the tree    767, and 36 after global route
+Setup after global route       +3.7 ps (flow's estimate, 51 endpoints repaired)
+Global route overflow          0 on every layer
+============================== ==============================================
+
+The router's congestion report::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              647258        143243           22.13%             0 /  0 /  0
+  M3              808278        158172           19.57%             0 /  0 /  0
+  M4              623370        162257           26.03%             0 /  0 /  0
+  M5              604952         50562            8.36%             0 /  0 /  0
+  M6              397993         96270           24.19%             0 /  0 /  0
+  M7              295044           271            0.09%             0 /  0 /  0
+  Total          3376895        610775           18.09%             0 /  0 /  0
+
+The congestion map (``cluster_congestion.png``, from
+``flow/scripts/congestion_image.tcl``) shows the lanes as fully used, since
+their abstract obstructs M1 to M6, and the north strip between the second and
+the fourth lane at 80 to 100% of the capacity that the router keeps. So the
+strip meets R4's bar of no overflow, with little to spare at its centre. The
+detailed router found about 15,000 violations after its first pass, mostly
+end-of-line keep-outs and shorts on M2 to M4 in that section, and was still
+converging (1,849 violations in its third pass) when this pass ended, so the
+cluster has no detailed route yet. If it does not converge, the strip needs
+more height or the lane buses fewer tracks at the centre.

@@ -38,9 +38,9 @@ with no overflow on the routed lane's views; its detailed route and its whole
 | SLVT share | at most 35% of cells | 26.7% (lane, routed) | `vt_mix.tcl` | 9610cc5 |
 | Lane DRC, LVS, equivalence | clean | clean (LVS traces metal to pins; the kit has no deck) | `signoff` lane | 9610cc5 |
 | Lane static IR drop | 0.75% | 0.99% VDD, 1.04% VSS: **missed** | `signoff` lane ir | 9610cc5 |
-| Cluster setup, SS, placed | no negative slack | +73.3 ps (ideal clocks) | `report_paths.tcl` | 9610cc5 |
-| Cluster global route (R4) | no overflow in the north strip | 0 overflow on every layer | `cluster-grt` | 2b9ec8d |
-| Cluster routing, timing, IR, DRC | clean | in progress | | |
+| Cluster setup, SS, placed | no negative slack | +73.3 ps (ideal clocks); +3.7 ps after global route (flow's estimate) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
+| Cluster global route (R4) | no overflow in the north strip | 0 on every layer; the strip's centre at 80 to 100% of capacity ([map](runs/cluster_congestion.png)) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
+| Cluster detailed route, timing, IR, DRC | clean | not reached: the detailed router was still converging (1,849 violations in its third pass) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
 | Scan shift | every chain shifts | lane: 4 chains pass | `make scan-lane` | 2b9ec8d |
 | Four-state reset | no unknown control output | pass | `make reset-x` (CI) | 2b9ec8d |
 | Lane size | about 26,000 cells | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |
@@ -57,7 +57,13 @@ The sizing choice and the counts for one, two and three slots are in
   straps. A denser grid over the banks is the fix; it needs a new lane run.
 - The cluster's detailed route, final database, GDS, whole `signoff` run, IR
   drop at the bumps, flat timing across the hierarchy (`make flat-timing`) and
-  scan shift (`make scan-cluster`) are not yet made on a routed cluster.
+  scan shift (`make scan-cluster`) are not yet made on a routed cluster. Its
+  global route has no overflow, but the strip's centre runs at 80 to 100% of
+  the router's capacity, and the detailed router started from about 15,000
+  violations there.
+- The cluster's back-end run of this pass was started through ORFS directly,
+  not through `make`, so `make signoff` from a clean checkout has not been run
+  end to end.
 - In one lane run a repair step in the tree or global-route stage changed the
   function of three registers; sign-off's equivalence and gate-level
   simulation caught it ([runs/lane-route-1.rst](runs/lane-route-1.rst)). The

@@ -38,6 +38,42 @@ the fourth lane at 80 to 100% of the capacity that the router keeps. So the
 strip meets R4's bar of no overflow, with little to spare at its centre. The
 detailed router found about 15,000 violations after its first pass, mostly
 end-of-line keep-outs and shorts on M2 to M4 in that section, and was still
-converging (1,849 violations in its third pass) when this pass ended, so the
+converging (1,849 violations in its third pass, 834 midway through its fourth) when this pass ended, so the
 cluster has no detailed route yet. If it does not converge, the strip needs
 more height or the lane buses fewer tracks at the centre.
+
+Flat timing and scan on this database
+-------------------------------------
+
+The cluster after global route (parasitics estimated from placement, propagated
+clocks) was timed flat with the four routed lanes (their extracted SPEF, one
+``read_spef -path`` a copy) by ``flow/scripts/flat_timing.sh`` at SS and FF in
+both modes::
+
+  mode   corner    setup WNS   hold WNS  viol  unlinked  unannotated  unclocked  result
+  func   slow            0.0        0.0     0         0          0/0          0  pass
+  func   fast            0.0        0.0     0         0          0/0          0  pass
+  shift  slow            0.0        0.0     0         0          0/0          0  pass
+  shift  fast            0.0       -1.0     1         0          0/0          0  fail
+
+The worst setup path is inside a lane (+11.3 ps at SS, as in the lane alone).
+The one miss is hold at FF in ``shift`` from ``st_ready`` to the store queue's
+register file (``u_store/u_rf_lo/u_macro/ren_in``, -1.0 ps): the port's minimum
+input delay is 0 and the macro asks 50 ps of hold. It is an estimate before
+detailed routing, and the flow's own repair read it as met.
+
+Clock insertion delay and skew across the hierarchy (``clk``, ps)::
+
+  corner  group  registers    min    mean    max   skew
+  slow    top         4848  376.3   410.1  458.9   82.6
+  slow    lanes      17356  379.3   401.6  440.8   61.4
+  slow    all        22204  376.3   403.5  458.9   82.6
+  fast    top         4848  239.1   262.6  304.3   65.3
+  fast    lanes      17356  244.2   256.8  281.0   36.8
+  fast    all        22204  239.1   258.0  304.3   65.3
+
+So the lanes' registers sit 8.5 ps (SS) and 5.8 ps (FF) before the top's on
+average, which is the balance that the trunk was built for. The scan check
+(``make scan-cluster`` on this database and the routed lane) traced and
+shifted all 20 chains, 22,214 flops, and failed as required on its broken
+copies.

@@ -17,9 +17,11 @@ row below.
 
 **Status: not signed off.** RTL is frozen at commit 6788ada. The lane is
 routed to GDS and has had a whole `signoff` run, which passed every check but
-static IR drop. The cluster is placed, clock-tree built and globally routed
-with no overflow on the routed lane's views; its detailed route and its whole
-`signoff` run are the open part of the first full pass.
+static IR drop, which stands in `signoff/pending`. The cluster is placed,
+clock-tree built and globally routed with no overflow on the routed lane's
+views, its scan chains shift and its flat timing with the routed lanes passes
+in `func`; its detailed route and its whole `signoff` run are the open part of
+the first full pass.
 
 ## Targets
 
@@ -40,8 +42,9 @@ with no overflow on the routed lane's views; its detailed route and its whole
 | Lane static IR drop | 0.75% | 0.99% VDD, 1.04% VSS: **missed** | `signoff` lane ir | 9610cc5 |
 | Cluster setup, SS, placed | no negative slack | +73.3 ps (ideal clocks); +3.7 ps after global route (flow's estimate) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
 | Cluster global route (R4) | no overflow in the north strip | 0 on every layer; the strip's centre at 80 to 100% of capacity ([map](runs/cluster_congestion.png)) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
-| Cluster detailed route, timing, IR, DRC | clean | not reached: the detailed router was still converging (1,849 violations in its third pass) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
-| Scan shift | every chain shifts | lane: 4 chains pass | `make scan-lane` | 2b9ec8d |
+| Flat timing across the hierarchy | no negative slack | cluster after global route with the routed lanes: func passes at SS and FF; shift at FF misses hold by 1.0 ps (`st_ready` to a register file); lane and top registers' mean arrivals 8.5 ps apart at SS | `make flat-timing` inputs as in [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
+| Cluster detailed route, timing, IR, DRC | clean | not reached: the detailed router was still converging (834 violations midway through its fourth pass) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
+| Scan shift | every chain shifts | lane (routed): 4 chains pass; cluster after its tree with the routed lanes: 20 chains, 22,214 flops, pass | `make scan-lane`, `make scan-cluster` | 2b9ec8d |
 | Four-state reset | no unknown control output | pass | `make reset-x` (CI) | 2b9ec8d |
 | Lane size | about 26,000 cells | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |
 | Top size | about 12,000 cells | 28,842 | `cluster-synth` | 681c900 |
@@ -56,8 +59,9 @@ The sizing choice and the counts for one, two and three slots are in
   share, worst at a register file whose M4 supply pins meet only the thin M5
   straps. A denser grid over the banks is the fix; it needs a new lane run.
 - The cluster's detailed route, final database, GDS, whole `signoff` run, IR
-  drop at the bumps, flat timing across the hierarchy (`make flat-timing`) and
-  scan shift (`make scan-cluster`) are not yet made on a routed cluster. Its
+  drop at the bumps and flat timing on extracted parasitics are not yet made on
+  a routed cluster. Flat timing after global route misses hold by 1.0 ps at FF
+  in `shift` on `st_ready` to a register file. Its
   global route has no overflow, but the strip's centre runs at 80 to 100% of
   the router's capacity, and the detailed router started from about 15,000
   violations there.

@@ -14,8 +14,8 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follo
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 1.6 -pitch 20 -offset 2
-# The chip's bumps stand 49.07 um apart (an eighth of the width), so M9 runs at a quarter of
-# that: every VDD bump then sits on a VDD strap and every VSS bump on a VSS strap.
+# The chip's bumps stand 49.07 um apart (an eighth of the width) with 16 um pads, so M9
+# runs at a quarter of that pitch, and every pad covers a strap of its own net.
 add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 4.534 -pitch 12.268 -offset 10.388
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}

@@ -77,3 +77,24 @@ average, which is the balance that the trunk was built for. The scan check
 (``make scan-cluster`` on this database and the routed lane) traced and
 shifted all 20 chains, 22,214 flops, and failed as required on its broken
 copies.
+
+Detailed route and final stage
+------------------------------
+
+The detailed router converged late in the same run: 0 violations after 1 h 35 min
+at eight threads, 353,770 um of signal wire and 403,927 vias, no antenna
+violation; the final stage then wrote the database, SPEF and the merged GDS with
+the lane's layout (``cluster_final.png``). On that database, with ORFS's SPEF and
+the lanes by their views, ``report_paths.tcl`` reads::
+
+  corner slow: wns -32.3 ps, tns -2413.4 ps, 134 failing endpoints
+  corner fast: wns 0.0 ps, tns 0.0 ps, 0 failing endpoints
+  -32.3     7      u_lane3/store_valid        u_store/in_data[3][24]$_DFFE_PP_/D
+
+The failing paths run from the east lane's store bus to the store queue at the
+west edge, about 300 um, so routing cost the 36 ps that the estimate after
+global route did not show. The floorplan check passed, utilization by the plan's
+metric is 22.3% and SLVT 13.1% of cells. Sign-off, flat timing on the extracted
+parasitics and IR drop at the bumps were not run on this database before the
+pass ended, and repair of these paths (an ECO on the routed database, or a
+register stage at the store queue's input) is open.

@@ -14,6 +14,7 @@ cluster-cts-1..3    tree      -408       --        --     --        --    --    
 lane-route-1        GDS       signoff    --        --     0         0     13,472 (die) :doc:`lane-route-1` (netlist lost its function)
 lane-final-2        GDS       +11.3      0         +1.5   0         0     13,472 (die) :doc:`lane-final-2`
 cluster-grt-1       global    +3.7       0         767    0         --    77,058 (die) :doc:`cluster-grt-1`
+cluster-grt-1       GDS       -32.3      -2,413    --     0         0     77,058 (die) :doc:`cluster-grt-1` (flow's report)
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

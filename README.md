@@ -8,20 +8,20 @@ FP32 or INT32 elements in four register-file macros and packs the active
 elements of each group into two issue slots, so an operation takes time in
 proportion to its active elements. The block repeats 128 times on the chip.
 
-![Placed cluster](runs/cluster_place.png)
+![Routed cluster](runs/cluster_final.png)
 
-The placed cluster (392.58 x 196.29 um): the control strip along the north
+The routed cluster (392.58 x 196.29 um): the control strip along the north
 edge, the load buffer and store queue macros hanging from it at the west, and
 the four lanes (83.16 x 162 um each, [routed lane](runs/lane_final.png)) in one
 row below.
 
 **Status: not signed off.** RTL is frozen at commit 6788ada. The lane is
 routed to GDS and has had a whole `signoff` run, which passed every check but
-static IR drop, which stands in `signoff/pending`. The cluster is placed,
-clock-tree built and globally routed with no overflow on the routed lane's
-views, its scan chains shift and its flat timing with the routed lanes passes
-in `func`; its detailed route and its whole `signoff` run are the open part of
-the first full pass.
+static IR drop, which stands in `signoff/pending`. The cluster is routed to
+GDS on the routed lane's views with no router violation, its scan chains shift
+and its flat timing after global route passes in `func`; after routing it
+misses setup by 32 ps on the east lane's store bus, and its whole `signoff` run
+is the open part of the first full pass.
 
 ## Targets
 
@@ -43,7 +43,9 @@ the first full pass.
 | Cluster setup, SS, placed | no negative slack | +73.3 ps (ideal clocks); +3.7 ps after global route (flow's estimate) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
 | Cluster global route (R4) | no overflow in the north strip | 0 on every layer; the strip's centre at 80 to 100% of capacity ([map](runs/cluster_congestion.png)) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
 | Flat timing across the hierarchy | no negative slack | cluster after global route with the routed lanes: func passes at SS and FF; shift at FF misses hold by 1.0 ps (`st_ready` to a register file); lane and top registers' mean arrivals 8.5 ps apart at SS | `make flat-timing` inputs as in [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
-| Cluster detailed route, timing, IR, DRC | clean | not reached: the detailed router was still converging (834 violations midway through its fourth pass) | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
+| Cluster detailed route | no router violation | 0, and a GDS with the lanes' layout | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
+| Cluster setup, SS, routed | no negative slack | -32.3 ps, 134 endpoints, east lane's store bus to the store queue (flow's report, lanes by their views): **missed** | `report_paths.tcl` | 2b9ec8d |
+| Cluster sign-off, IR at the bumps, flat timing routed | clean | not run | | |
 | Scan shift | every chain shifts | lane (routed): 4 chains pass; cluster after its tree with the routed lanes: 20 chains, 22,214 flops, pass | `make scan-lane`, `make scan-cluster` | 2b9ec8d |
 | Four-state reset | no unknown control output | pass | `make reset-x` (CI) | 2b9ec8d |
 | Lane size | about 26,000 cells | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |
@@ -58,9 +60,9 @@ The sizing choice and the counts for one, two and three slots are in
 - The lane's static drop is 0.99% (VDD) and 1.04% (VSS) against its 0.75%
   share, worst at a register file whose M4 supply pins meet only the thin M5
   straps. A denser grid over the banks is the fix; it needs a new lane run.
-- The cluster's detailed route, final database, GDS, whole `signoff` run, IR
-  drop at the bumps and flat timing on extracted parasitics are not yet made on
-  a routed cluster. Flat timing after global route misses hold by 1.0 ps at FF
+- The routed cluster misses setup by 32.3 ps at SS on 134 paths from the east
+  lane's store bus to the store queue. Its whole `signoff` run, IR drop at the
+  bumps and flat timing on extracted parasitics are not yet made. Flat timing after global route misses hold by 1.0 ps at FF
   in `shift` on `st_ready` to a register file. Its
   global route has no overflow, but the strip's centre runs at 80 to 100% of
   the router's capacity, and the detailed router started from about 15,000

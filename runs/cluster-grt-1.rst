@@ -98,3 +98,20 @@ metric is 22.3% and SLVT 13.1% of cells. Sign-off, flat timing on the extracted
 parasitics and IR drop at the bumps were not run on this database before the
 pass ended, and repair of these paths (an ECO on the routed database, or a
 register stage at the store queue's input) is open.
+
+Flat timing on the routed cluster, with ``flow/scripts/flat_timing.sh`` on both
+levels' final netlists and SPEF (the lanes by ``read_spef -path``)::
+
+  mode   corner    setup WNS   setup TNS  viol   hold WNS   hold TNS  viol  result
+  func   slow          -14.3      -339.6    70        0.0        0.0     0  fail
+  func   fast            0.0         0.0     0       -7.8     -444.9   209  fail
+  shift  slow            0.0         0.0     0       -0.6       -0.6     1  fail
+  shift  fast            0.0         0.0     0       -9.3     -789.3   291  fail
+
+The setup misses are the east lane's store bus as above (-14.3 ps here, against
+-32.3 ps with the lane by its view). The hold misses start at input ports
+(``seq_op[17]`` to the sequencer queue, ``scan_in[17]``), whose minimum delay
+counts from the mean clock arrival. In OpenSTA alone that mean also takes in
+the lanes' registers and the register files' clock pins, so it is not the
+reference that the flow and sign-off use at the top, and these port figures
+are not yet comparable with sign-off's. Register-to-register hold passed.

@@ -45,7 +45,8 @@ is the open part of the first full pass.
 | Flat timing across the hierarchy | no negative slack | cluster after global route with the routed lanes: func passes at SS and FF; shift at FF misses hold by 1.0 ps (`st_ready` to a register file); lane and top registers' mean arrivals 8.5 ps apart at SS | `make flat-timing` inputs as in [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
 | Cluster detailed route | no router violation | 0, and a GDS with the lanes' layout | [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
 | Cluster setup, SS, routed | no negative slack | -32.3 ps, 134 endpoints, east lane's store bus to the store queue (flow's report, lanes by their views): **missed** | `report_paths.tcl` | 2b9ec8d |
-| Cluster sign-off, IR at the bumps, flat timing routed | clean | not run | | |
+| Flat timing, routed cluster | no negative slack | setup -14.3 ps (store bus, 70 endpoints); hold -7.8 ps at FF on input ports, against a mean that in OpenSTA alone takes in the lanes' registers: **missed** | `flat_timing.sh`, [cluster-grt-1](runs/cluster-grt-1.rst) | 2b9ec8d |
+| Cluster sign-off, IR at the bumps | clean | not run | | |
 | Scan shift | every chain shifts | lane (routed): 4 chains pass; cluster after its tree with the routed lanes: 20 chains, 22,214 flops, pass | `make scan-lane`, `make scan-cluster` | 2b9ec8d |
 | Four-state reset | no unknown control output | pass | `make reset-x` (CI) | 2b9ec8d |
 | Lane size | about 26,000 cells | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |

@@ -32,6 +32,12 @@ set_timing_derate -late 1.05
 # The register file macros have only a typical view, so their own delays carry 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+# In the flow only, the lanes' early delays are cut by a further 10%. Flat timing read a
+# lane's output register into the top 12.5 ps earlier at FF than the lane's view did, so
+# hold repair at the top keeps that much more margin on paths from the lanes.
+if {$mode eq "flow"} {
+  set_timing_derate -early -cell_delay 0.85 [get_lib_cells */vlc_lane]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -10,8 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 # DFFHQx4 has no scan twin. The platform sets this list, so it must come from make's command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_CORES := 4
-# Threads of the stages after placement; results repeat at a fixed count.
+# Threads of the stages after placement; results repeat at a fixed count. The cluster's
+# detailed route is most of a full build, so it takes more.
 FLOW_BACK_CORES := 8
+CLUSTER_BACK_CORES := 12
 
 flow_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | sha256sum))
 flow_text_hash = $(firstword $(shell echo '$(1)' | sha256sum))
@@ -154,14 +156,14 @@ lane-views: $(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)
 CLUSTER_WORK := $(FLOW_WORK)/cluster
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/cluster/base
 CLUSTER_ORFS = $(call orfs,cluster,$(CLUSTER_RTL))
-CLUSTER_ORFS_BACK = $(call orfs,cluster,$(CLUSTER_RTL),back_end.mk) NUM_CORES=$(FLOW_BACK_CORES)
+CLUSTER_ORFS_BACK = $(call orfs,cluster,$(CLUSTER_RTL),back_end.mk) NUM_CORES=$(CLUSTER_BACK_CORES)
 CLUSTER_STAMPS := $(CLUSTER_WORK)/stamps
 
 # Synthesis writes the lane's abstract into its database, so the lane's views are an input
 # from there on.
 CLUSTER_SYNTH_HASH := $(call flow_text_hash,$(call flow_hash,$(CLUSTER_RTL) constraints/cluster.sdc flow/cluster/config.mk) $(CLUSTER_RTL) $(FLOW_DONT_USE) $(LANE_EARLY_VIEWS_HASH))
-CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
-CLUSTER_PLACE_HASH := $(call flow_text_hash,$(CLUSTER_FLOORPLAN_HASH) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
+CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/cluster_pins.tcl flow/scripts/cluster_pdn.tcl flow/scripts/lane_stacks.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
+CLUSTER_PLACE_HASH := $(call flow_text_hash,$(CLUSTER_FLOORPLAN_HASH) $(CLUSTER_BACK_CORES) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
 
 $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): $(LANE_STAMPS)/views_early-$(LANE_EARLY_VIEWS_HASH)
 	ls $(CLUSTER_RTL) constraints/cluster.sdc >/dev/null

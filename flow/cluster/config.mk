@@ -54,6 +54,7 @@ export IO_CONSTRAINTS = $(REPO_ROOT)/flow/scripts/cluster_pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PDN_TCL = $(REPO_ROOT)/flow/scripts/cluster_pdn.tcl
+export POST_PDN_TCL = $(REPO_ROOT)/flow/scripts/lane_stacks.tcl
 export POST_FLOORPLAN_TCL = $(REPO_ROOT)/flow/scripts/scan_replace.tcl
 
 # Placement

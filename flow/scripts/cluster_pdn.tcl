@@ -16,9 +16,11 @@ add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -o
 # The first mesh (M8 at 20 um, M9 at 12.268 um) dropped 9.5% on VDD and 20.7% on VSS: the
 # west end reached M8 through 24 single-cut stacks a net, and a VSS pad met one strap where
 # a VDD pad met two. M8 now runs at 6 um, and M9 at an eighth of the bump pitch, so that
-# every 16 um pad covers two or three straps of its own net.
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 1.4 -pitch 6 -offset 1
-add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 1.467 -pitch 6.134 -offset 0.4575
+# every 16 um pad covers two or three straps of its own net. The top's cells between two
+# pads of a net dropped up to 26.7 mV on VSS, so both layers are now near the deck's
+# widest strap (2 um) at its spacing for wide metal (1 um).
+add_pdn_stripe -grid cluster -layer M8 -width 1.96 -spacing 1.04 -pitch 6 -offset 1
+add_pdn_stripe -grid cluster -layer M9 -width 2.0 -spacing 1.067 -pitch 6.134 -offset 0.4575
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
@@ -34,9 +36,16 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes, whose own straps end on M6
 # Here the V6 cuts come out 0.288 um long along M6, the V8 cuts want 0.114 um, and the M7
-# pad must stay within 0.64 um across M7, so each stack is one column of cuts.
+# pad must stay within 0.64 um across M7, so each stack is one column of cuts. The
+# lane_stacks.tcl hook then sets four such stacks side by side in every crossing.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells vlc_lane
 add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.334 0.114} -max_columns 1
+# The core's M8 stops at the lanes, where M9 alone carried the supply north and south and
+# the lanes' pins dropped 24 to 37 mV. M8 straps of the lanes' own grid now cross them
+# midway between the lanes' M6 strap pairs, alternating VDD and VSS, so that they keep the
+# deck's 1 um from the stacks' pads.
+add_pdn_stripe -grid lanes -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 4.485
+add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 # Load and store register files, supply pins across them on M4
 # Straps of their own at 1.08 um, as in the lane, where the core's 5.4 um straps met one

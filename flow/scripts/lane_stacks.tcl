@@ -16,8 +16,8 @@ if {[llength $lane_boxes] == 0} {
   error "lane_stacks: no lanes in the design"
 }
 
-proc lane_stacks_inside {x y} {
-  foreach box $::lane_boxes {
+proc lane_stacks_inside {boxes x y} {
+  foreach box $boxes {
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
       return 1
     }
@@ -39,7 +39,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       lassign [$box getViaXY] x y
-      if {[lane_stacks_inside $x $y]} {
+      if {[lane_stacks_inside $lane_boxes $x $y]} {
         dict lappend stacks "$x $y" $box
       }
     }

@@ -197,14 +197,23 @@ register files, whose supply pins run across them on M4, the M5 straps stand
 at 1.08 um, eight of each net a macro, because at 5.4 um a macro met only one
 or two and dropped 1% on its own.
 
-The cluster's grid is an M8 and M9 mesh. M8 runs east to west at 6 um and M9
-north to south at 6.134 um, an eighth of the bump pitch, both 1.6 um wide. It
-reaches the top's M5 straps and each lane's M6 straps through stacked vias
-with only small M7 pads, so the M7 tracks stay free for the chip's L2 buses.
-The stacks' cuts stand 0.078 um apart (0.334 by 0.114 um on the lanes' stacks,
-whose V6 cuts are 0.288 um long), in arrays small enough that no M6 or M7 pad
-exceeds the 0.64 um width limit. The cluster's register files get M5 straps
-at 1.08 um like the lane's.
+The cluster's grid is an M8 and M9 mesh. M8 runs east to west at 6 um, 1.96 um
+wide, and M9 north to south at 6.134 um, an eighth of the bump pitch, 2 um
+wide. Both are close to the deck's widest strap (2 um) at its spacing for wide
+metal (1 um). The mesh reaches the top's M5 straps and each lane's M6 straps
+through stacked vias with only small M7 pads, so the M7 tracks stay free for
+the chip's L2 buses. The stacks' cuts stand 0.078 um apart (0.334 by 0.114 um
+on the lanes' stacks, whose V6 cuts are 0.288 um long), in arrays small enough
+that no M6 or M7 pad exceeds the 0.64 um width limit. The cluster's register
+files get M5 straps at 1.08 um like the lane's.
+
+The core's M8 stops at the lanes, so the lanes' grid adds M8 straps of its own,
+2 um wide and 10.8 um apart for each net, midway between the lanes' M6 strap
+pairs so that they keep 1 um from the stacks' pads. Every crossing of a lane's
+M6 strap with an M9 strap of its net holds four stacks 0.4 um apart (three V6,
+three V7 and two V8 cuts each). Sign-off's drop analysis feeds each lane strap
+at its middle, where one stack a crossing and no M8 had left the lanes' pins
+24 to 37 mV down.
 
 The mesh is fed at the chip's bump pads, which stand on a square grid of
 49.07 um (an eighth of the cluster's width) from (24.54, 24.54) um, VDD and

@@ -3,7 +3,9 @@
 # pdngen gives each crossing one stack of three V6, three V7 and two V8 cuts (8.6 ohm),
 # and the drop analysis feeds each lane strap at its middle, so the stacks nearest the
 # middle carried most of a lane's current. The stack is set again 0.4 um apart across
-# the 2 um strap. The copies' M9 pads stay inside the strap.
+# the crossing, as many times as its width allows (a crossing at a lane's edge is
+# narrower). The copies' M6 and M9 pads are cut down to their cuts' width, so that no pad
+# reaches past the crossing. A crossing too narrow for two keeps pdngen's stack.
 set block [ord::get_db_block]
 
 set lane_boxes {}
@@ -25,8 +27,27 @@ proc lane_stacks_inside {boxes x y} {
   return 0
 }
 
-set top_via ""
+# A copy of a stack via with its pad on one layer cut down to the cut
+proc lane_stacks_via {via side enclosure} {
+  set block [ord::get_db_block]
+  set name "[$via getName]_lane_stack"
+  set copy [$block findVia $name]
+  if {$copy eq "NULL"} {
+    set params [$via getViaParams]
+    if {$side eq "bottom"} {
+      $params setXBottomEnclosure $enclosure
+    } else {
+      $params setXTopEnclosure $enclosure
+    }
+    set copy [odb::dbVia_create $block $name]
+    $copy setViaParams $params
+    $copy setViaGenerateRule [$via getViaGenerateRule]
+  }
+  return $copy
+}
+
 set crossings 0
+set stacks_added 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     # Stack vias by position
@@ -49,33 +70,47 @@ foreach net_name {VDD VSS} {
       if {[llength $boxes] != 3} {
         error "lane_stacks: [llength $boxes] vias at $x $y on $net_name, where a stack has three"
       }
-      set vias {}
+      set originals {}
+      set copies {}
+      set width 0
       foreach box $boxes {
         set via [$box getBlockVia]
         set shape_type [$box getWireShapeType]
-        if {[string match via8_9_* [$via getName]]} {
-          if {$top_via eq ""} {
-            set params [$via getViaParams]
-            $params setXTopEnclosure 20
-            set top_via [odb::dbVia_create $block via8_9_lane_stack]
-            $top_via setViaParams $params
-            $top_via setViaGenerateRule [$via getViaGenerateRule]
-          }
-          set via $top_via
+        set params [$via getViaParams]
+        lappend originals $via
+        if {[string match via6_7_* [$via getName]]} {
+          set half_cut [expr {[$params getXCutSize] / 2}]
+          set width [expr {[$params getXCutSize] + 2 * [$params getXBottomEnclosure]}]
+          lappend copies [lane_stacks_via $via bottom 0]
+        } elseif {[string match via8_9_* [$via getName]]} {
+          lappend copies [lane_stacks_via $via top 20]
+        } else {
+          lappend copies $via
         }
-        lappend vias $via
         odb::dbSBox_destroy $box
       }
+      set offsets {}
       foreach offset {-600 -200 200 600} {
-        foreach via $vias {
+        if {abs($offset) + $half_cut <= $width / 2} {
+          lappend offsets $offset
+        }
+      }
+      # A crossing too narrow for two stacks keeps its own
+      if {[llength $offsets] < 2} {
+        set offsets 0
+        set copies $originals
+      }
+      foreach offset $offsets {
+        foreach via $copies {
           odb::dbSBox_create $swire $via [expr {$x + $offset}] $y $shape_type
         }
       }
       incr crossings
+      incr stacks_added [llength $offsets]
     }
   }
 }
 if {$crossings == 0} {
   error "lane_stacks: no stacks found over the lanes"
 }
-puts "lane_stacks: $crossings crossings, four stacks each"
+puts "lane_stacks: $stacks_added stacks in $crossings crossings"

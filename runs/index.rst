@@ -21,6 +21,7 @@ lane-eco-1          GDS       +24.3      0         +9.0   0         0     13,472
 lane-final-4        signoff   +24.3      0         +9.0   0         0     13,472 (die) :doc:`lane-final-4` (rebuilt from empty; only ir open)
 lane-halo-trial     signoff   --         --        --     0         0     13,472 (die) :doc:`lane-final-4` (ir and drc only; drop unchanged)
 cluster-final-2     signoff   +7.6       0         +7.3   0         0     77,058 (die) :doc:`cluster-final-2` (ir fails)
+cluster-final-3     signoff   +6.5       0         +7.6   0         0     77,058 (die) :doc:`cluster-final-3` (VSS drop open)
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

@@ -22,19 +22,19 @@ cluster,bench_sparse_compare_use_window_start_ns,13444.8
 cluster,bench_sparse_groups_per_cycle,4
 cluster,bench_sparse_window_end_ns,8015.3
 cluster,bench_sparse_window_start_ns,5348.9
-cluster,cell_area_um2,4628.57
+cluster,cell_area_um2,4654.59
 cluster,core_area_um2,75792.2
 cluster,die_area_um2,77059.5
 cluster,excepted_endpoints,4156
 cluster,exceptions,10
-cluster,hold_slack_ns,0.007265
+cluster,hold_slack_ns,0.007636
 cluster,max_delays_ns,5.661
 cluster,period_ns,1.111
-cluster,power_mw,246.068
-cluster,setup_slack_ns,0.007624
+cluster,power_mw,246.108
+cluster,setup_slack_ns,0.006489
 cluster,synth_cells,31496
 cluster,timed_endpoints,22380
-cluster,wire_length_um,351125
+cluster,wire_length_um,352901
 lane,bench_chained_groups_per_cycle,3.2
 lane,bench_chained_vd_groups_per_cycle,3.2
 lane,bench_chained_vd_window_end_ns,8057.5

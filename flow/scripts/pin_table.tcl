@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Four decimals, because the database grid is 0.25 nm and the west pins are 69.5 nm wide
 proc um {value} {
-  return [format %.3f [expr {double($value) / $::dbu}]]
+  return [format %.4f [expr {double($value) / $::dbu}]]
 }
 
 set rows {}

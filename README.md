@@ -27,8 +27,12 @@ The cluster, rebuilt on the lane's routed views, passes every timing,
 electrical, crossing, equivalence, LVS, routing and simulation check of its
 whole `signoff` run ([cluster-final-2](runs/cluster-final-2.rst)); it fails
 static IR drop at the bumps (5.15% VDD, 5.32% VSS against 2.25%), and passes DRC, with its `levels` check open on the lane's listed drop.
-Flat timing across the hierarchy misses hold by 4.3 ps at FF. Each miss
-stands in `signoff/pending`.
+The cluster was then rebuilt on the flow of commit e20a74d, with M8 straps
+and four stacks a crossing over the lanes and a hold margin at the lanes'
+outputs ([cluster-final-3](runs/cluster-final-3.rst)): its VDD drop passes
+(2.04%), VSS reads 2.89% at the west register files (listed), flat timing
+passes, and every other check passes again. Rows of the table below that name
+cluster-final-3 come from that run.
 
 ## Targets
 
@@ -51,15 +55,15 @@ Figures of the runs of this table come from the inputs of commit b86c10a
 | Lane DRC, LVS, equivalence | clean | clean (LVS traces metal to pins; the kit has no deck) | `signoff` lane | b86c10a |
 | Lane static IR drop | 0.75% | 0.759% VDD (at a register file's clock buffer beside its halo), VSS passes: **missed** | `signoff` lane ir | b86c10a |
 | Lane scan shift | every chain shifts | 4 chains pass; an open scan input fails trace and shift | `make scan-lane` | b86c10a |
-| Cluster setup, SS, routed | no negative slack | +7.6 ps (-25.9 ps in sign-off 1) | `signoff` cluster, [cluster-final-2](runs/cluster-final-2.rst) | b86c10a |
-| Cluster hold, FF, routed | no negative slack | +7.3 ps; clock skew 93.2 ps, insertion 397 ps, slew 32.9 ps | `signoff` cluster | b86c10a |
+| Cluster setup, SS, routed | no negative slack | +6.5 ps | `signoff` cluster, [cluster-final-3](runs/cluster-final-3.rst) | e20a74d |
+| Cluster hold, FF, routed | no negative slack | +7.6 ps; clock skew 78.9 ps, insertion 397 ps, slew 40.7 ps | `signoff` cluster, cluster-final-3 | e20a74d |
 | Cluster slew and capacitance | within Liberty's and the SDC's limits | 0 misses (121 in sign-off 1) | `signoff` cluster electrical | b86c10a |
 | Cluster global route (R4) | no overflow in the north strip | 0 on every layer; the strip's centre at 80 to 100% of capacity ([map](runs/cluster_congestion.png)) | `make cluster-congestion`, [cluster-final-2](runs/cluster-final-2.rst) | b86c10a |
 | Cluster detailed route | no router violation | 0 after six passes, and 0 after the ECO | [cluster-final-2](runs/cluster-final-2.rst) | b86c10a |
 | Cluster DRC, LVS, equivalence | clean | DRC clean (11,921 violations in sign-off 1); LVS and equivalence pass | `signoff` cluster | b86c10a |
-| Cluster static IR drop at the bumps | 2.25% | 5.15% VDD, 5.32% VSS, at the east lane's pins: **missed** | `signoff` cluster ir | b86c10a |
-| Flat timing across the hierarchy | no negative slack | setup +7.6 ps at SS; hold -4.3 ps at FF (`u_lane2/flag_mreg[0]` to `u_mask/flag_mreg_q[6]`): **missed** | `make flat-timing` | b86c10a |
-| Clock across the hierarchy | skew and insertion reported | SS, `func`: 96.0 ps skew over 22,204 registers; top mean 396.8 ps, lanes' mean 380.7 ps | `make flat-timing` | b86c10a |
+| Cluster static IR drop at the bumps | 2.25% | VDD 2.04%; VSS 2.89% at the west register files: **missed** (three meshes tried) | `signoff` cluster ir, cluster-final-3 | e20a74d |
+| Flat timing across the hierarchy | no negative slack | setup +6.5 ps at SS, hold +7.6 ps at FF (-4.3 ps in cluster-final-2) | `make flat-timing`, cluster-final-3 | e20a74d |
+| Clock across the hierarchy | skew and insertion reported | SS, `func`: 123.2 ps skew over 22,204 registers; top mean 396.7 ps, lanes' mean 373.7 ps | `make flat-timing`, cluster-final-3 | e20a74d |
 | Cluster scan shift | every chain shifts | 20 chains, 22,214 flops, pass; broken copies fail | `make scan-cluster` | b86c10a |
 | Cluster floorplan rules | pass | pass; 22.58% by the plan's metric (lanes count as macros) | `make cluster-final-checks` | b86c10a |
 | Four-state reset | no unknown control output | pass | `make reset-x` (CI) | b86c10a |
@@ -79,14 +83,11 @@ The sizing choice and the counts for one, two and three slots are in
   grid halo, which restored the nearest strap but left the drop unchanged,
   since the rows stop short of it ([lane-final-4](runs/lane-final-4.rst)). A
   strap over the row ends beside each macro is the next fix.
-- The cluster's static drop at the bumps is 5.15% (VDD) and 5.32% (VSS)
-  against 2.25%, worst at the lanes' pins (24 to 37 mV): each lane's M6 pin
-  straps meet the mesh above through stacks of a single column of cuts, set
-  so against the V6 spacing rule after the first sign-off. More cuts at a
-  legal pitch is the next change.
-- Flat timing misses hold by 4.3 ps at FF from a lane's `flag_mreg` output
-  to the mask unit, where sign-off's view-based reading passes: the top needs
-  a hold margin at the lanes' outputs in its ECO.
+- The cluster's static drop on VSS is 2.89% against 2.25% at the west
+  register files, halfway between two VSS bumps 98 um apart on the die's west
+  edge (cluster-final-3). M9 carries the limit and is at the deck's widest
+  strap. Moving the west register files toward a VSS bump, or a bump plan with
+  both nets in the west column, is the next fix.
 - The lane's pins are placed by the flow's pin placer from the netlist, on
   the north edge and M5. Between the run of commit cd511c1, whose table the
   specification first carried, and that of b86c10a, their order along the
@@ -143,8 +144,8 @@ through global placement with its constraint, macro, supply and floorplan
 checks, the lane's tree stage and its early views, `signoff run --early` at
 both levels, and the four-state reset simulation of the cluster RTL in Icarus
 (`make reset-x`), which must also fail on an RTL copy that loses a reset. A
-clean run with an empty HOME took 40 minutes on this machine while the flow
-ran beside it (commit b86c10a).
+clean run with an empty HOME took 31 minutes on this machine while the flow
+ran beside it (commit 236c3df).
 
 `make signoff` builds both levels from the committed files to GDS, writes the
 lane's views, runs `signoff` at both levels and then the project's own checks:

@@ -9,10 +9,6 @@ ir_drop_pct = 2.25
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_128x64 = 4.0
-macro_mw.fakeregfile_64x64 = 3.0
-
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
@@ -67,3 +63,7 @@ min = 7.6
 [[goal]]
 figure = "bench_sparse_groups_per_cycle"
 min = 3.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 74500

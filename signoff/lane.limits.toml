@@ -9,9 +9,6 @@ ir_drop_pct = 0.75
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_128x64 = 4.0
-
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
@@ -23,3 +20,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 12800

@@ -1,5 +1,5 @@
-Release 1: ``make signoff`` from a clean checkout
-=================================================
+Full run 1: ``make signoff`` from a clean checkout
+==================================================
 
 The build folder was gone, so the whole sign-off was run as one command on a
 fresh clone of commit e87b44e (flow inputs of lane final 4 and cluster final 3,
@@ -135,7 +135,7 @@ halo's edge, so the buffer drew over 5.4 um of M1/M2 rail. With the core's M5
 pairs at an offset of 0.1 um instead of 0.3 (commit 5328021) the pairs beside
 the banks stand at 71.32/71.512 (east) and 11.92/12.112 (west), both clear of
 the halos. A trial lane on that grid (its own clone, three threads, so not the
-figures of a release) routed to 0 violations, its ECO found nothing to repair,
+figures of a full run) routed to 0 violations, its ECO found nothing to repair,
 and ``signoff run --only ir`` read 0.256% (VDD, at u_rf_even_hi/u_macro) and
 0.297% (VSS, at clkbuf_5_24__f_clk) against 0.75%; it failed only on the
 pending row, which no longer had a miss under it, and the row went.

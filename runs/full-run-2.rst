@@ -1,10 +1,10 @@
-Release 2: the lane signed off; pins from the tables, the lane's new grid
-=========================================================================
+Full run 2: the lane signed off; pins from the tables, the lane's new grid
+==========================================================================
 
 ``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10 SIGNOFF_LANE_JOBS=3``
 ran on a fresh clone of commit bc9aead, beside the project's work folder (so
 that ``lock`` applies), into an empty build folder, from 05:52 to 08:02 UTC
-(2 h 10 min). Against release 1 the flow now places every pin from the
+(2 h 10 min). Against full run 1 the flow now places every pin from the
 specification's tables and the lane's core M5 pairs stand at an offset of
 0.1 um. The make ended with status 2::
 
@@ -19,7 +19,7 @@ Lane: SIGNOFF PASS
 goals, faults, record``. The lane is signed off.
 
 ================================ ==================== ====================
-Figure                           Release 1            Release 2
+Figure                           Full run 1            Full run 2
 ================================ ==================== ====================
 Setup slack, SS                  +24.3 ps             +19.5 ps
 Hold slack, FF                   +9.0 ps              +8.0 ps
@@ -33,7 +33,7 @@ Utilization, SLVT share          41.47%, 25.9%        41.47%, 25.9%
 
 The drop's worst points moved from the east bank's row ends to
 u_rf_even_hi/u_macro (VDD, 1.79 mV) and clkbuf_5_24__f_clk (VSS, 2.08 mV).
-Placement was the same as release 1's (HPWL 157,987 um): the pins stand where
+Placement was the same as full run 1's (HPWL 157,987 um): the pins stand where
 they stood, and the M5 shift changed only the grid.
 
 Cluster: SIGNOFF FAIL on one slew
@@ -54,11 +54,11 @@ in the tree (2,684), 416,557 um of global route with no overflow (416,284),
 and 695 nets (176 and 351). The ECO's repair_design took the slew misses from 5
 to 1 and left place5705/Y 1.2 ps over; the cluster's ECO has no slew margin,
 where the lane's has 10%. The miss stands in ``signoff/pending`` with that
-fix; no further round was run in this session. The VSS drop is release 1's to
+fix; no further round was run in this session. The VSS drop is full run 1's to
 the digit, with the cause given there.
 
 ================================ ==================== ====================
-Figure                           Release 1            Release 2
+Figure                           Full run 1            Full run 2
 ================================ ==================== ====================
 Setup slack, SS                  +6.5 ps              +18.3 ps
 Hold slack, FF                   +7.6 ps              +6.9 ps

@@ -30,7 +30,7 @@ mutants:
 LANE_PLACED := build/flow/lane/results/asap7/lane/base/3_3_place_gp.odb
 CLUSTER_NETLIST := build/flow/cluster/results/asap7/cluster/base/1_2_yosys.v
 
-early: ci-lane-place cluster-synth
+early: ci-lane-place cluster-synth cluster-abstract-check
 	signoff run signoff/lane.toml --early $(LANE_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early-lane
 	signoff run signoff/cluster.toml --early $(CLUSTER_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/early-cluster
 
@@ -96,6 +96,7 @@ signoff: signoff-lane signoff-cluster signoff-own
 final-checks: lane-final-checks cluster-final-checks
 
 .PHONY: lane-final-checks cluster-final-checks
+CLUSTER_FINAL_VIEWS := build/flow/cluster/final_views
 lane-final-checks: lane-eco
 	$(call flow_run,$(LANE_ORFS),check_floorplan,$(LANE_ECO_RESULTS)/6_final.odb,,final)
 	$(call flow_run,$(LANE_ORFS),vt_mix,$(LANE_ECO_RESULTS)/6_final.odb,,final)
@@ -105,6 +106,9 @@ cluster-final-checks: cluster-eco
 	$(call flow_run,$(CLUSTER_ORFS),check_floorplan,$(CLUSTER_ECO_RESULTS)/6_final.odb,,final)
 	$(call flow_run,$(CLUSTER_ORFS),vt_mix,$(CLUSTER_ECO_RESULTS)/6_final.odb,,final)
 	$(call flow_run,$(CLUSTER_ORFS),pin_check,$(CLUSTER_ECO_RESULTS)/6_final.odb,,final)
+	mkdir -p $(CLUSTER_FINAL_VIEWS)
+	$(call cluster_abstract,$(CLUSTER_ECO_RESULTS)/6_final.odb,$(CLUSTER_FINAL_VIEWS),final)
+	$(call cluster_m7_check,$(CLUSTER_ECO_RESULTS)/6_final.gds,$(CLUSTER_FINAL_VIEWS))
 
 -include flow/flow.mk
 -include model/murphi/model.mk

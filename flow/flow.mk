@@ -6,6 +6,8 @@
 FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK := $(FLOW_REPO)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
+# Python with the klayout module, for the checks on GDS
+PYTHON_EXE ?= python3
 
 # DFFHQx4 has no scan twin. The platform sets this list, so it must come from make's command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -162,7 +164,7 @@ CLUSTER_STAMPS := $(CLUSTER_WORK)/stamps
 # Synthesis writes the lane's abstract into its database, so the lane's views are an input
 # from there on.
 CLUSTER_SYNTH_HASH := $(call flow_text_hash,$(call flow_hash,$(CLUSTER_RTL) constraints/cluster.sdc flow/cluster/config.mk) $(CLUSTER_RTL) $(FLOW_DONT_USE) $(LANE_EARLY_VIEWS_HASH))
-CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/pins_from_table.tcl doc/pins_cluster.rst flow/scripts/cluster_pdn.tcl flow/scripts/lane_stacks.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
+CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/pins_from_table.tcl doc/pins_cluster.rst flow/scripts/cluster_pdn.tcl flow/scripts/cluster_post_pdn.tcl flow/scripts/lane_stacks.tcl flow/scripts/m7_reserve.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
 CLUSTER_PLACE_HASH := $(call flow_text_hash,$(CLUSTER_FLOORPLAN_HASH) $(CLUSTER_BACK_CORES) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
 
 $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): $(LANE_STAMPS)/views_early-$(LANE_EARLY_VIEWS_HASH)
@@ -260,7 +262,7 @@ $(CLUSTER_STAMPS)/eco-$(CLUSTER_ECO_HASH): $(CLUSTER_STAMPS)/final-$(CLUSTER_FIN
 	rm -f $(CLUSTER_STAMPS)/eco-*
 	rm -rf $(CLUSTER_ECO_RESULTS)
 	mkdir -p $(CLUSTER_ECO_RESULTS)
-	python3 flow/scripts/lane_edge_nets.py $(CLUSTER_RESULTS)/6_final.def vlc_lane 83160 162000 84 \
+	python3 flow/scripts/lane_edge_nets.py $(CLUSTER_RESULTS)/6_final.def vlc_lane 81000 157680 84 \
 	  > $(CLUSTER_ECO_RESULTS)/edge_nets.txt
 	$(CLUSTER_ORFS_ECO) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(CLUSTER_RESULTS) ECO_EDGE_NETS=$(CLUSTER_ECO_RESULTS)/edge_nets.txt
@@ -287,3 +289,28 @@ pin-tables: lane-eco cluster-eco
 cluster-congestion: cluster-cts
 	QT_QPA_PLATFORM=offscreen $(CLUSTER_ORFS_BACK) NUM_CORES=2 run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/congestion_image.tcl \
 	  RUN_LOG_NAME_STEM=congestion_image IMAGE=$(FLOW_WORK)/cluster_congestion.png
+
+# Cluster abstract with the reserved M7 tracks free (P1), and its check, which must fail on
+# the flow's own abstract, where all of M7 is obstructed
+define cluster_abstract
+	$(call flow_run,$(CLUSTER_ORFS),cluster_abstract,$(1),ABSTRACT_LEF=$(2)/vlc_cluster.lef BAND_FILE=$(2)/m7_bands.txt,$(3))
+	python3 flow/scripts/check_abstract.py $(2)/vlc_cluster.lef $(2)/m7_bands.txt
+	if python3 flow/scripts/check_abstract.py $(2)/vlc_cluster.lef.raw $(2)/m7_bands.txt > $(2)/check_abstract_bad.log 2>&1; then \
+	  echo "check_abstract passed an abstract that obstructs all of M7"; exit 1; fi
+	grep -q "check_abstract: FAIL .* reserved M7 bands are blocked" $(2)/check_abstract_bad.log
+endef
+
+CLUSTER_FLOORPLAN_VIEWS := $(CLUSTER_WORK)/floorplan_views
+.PHONY: cluster-abstract-check
+cluster-abstract-check: cluster-floorplan
+	mkdir -p $(CLUSTER_FLOORPLAN_VIEWS)
+	$(call cluster_abstract,$(CLUSTER_RESULTS)/2_floorplan.odb,$(CLUSTER_FLOORPLAN_VIEWS),floorplan)
+
+# Routed M7 against the reserved tracks (P2), on the final GDS; the check must see one wire
+# planted in a band.
+define cluster_m7_check
+	$(PYTHON_EXE) flow/scripts/check_m7.py $(1) $(2)/m7_bands.txt
+	if $(PYTHON_EXE) flow/scripts/check_m7.py $(1) $(2)/m7_bands.txt PLANT > $(2)/check_m7_bad.log 2>&1; then \
+	  echo "check_m7 passed a layout with a wire in a reserved band"; exit 1; fi
+	grep -q "check_m7: FAIL 1 M7 shapes in the" $(2)/check_m7_bad.log
+endef

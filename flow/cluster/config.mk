@@ -38,10 +38,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
 # The register files take two columns of 8.36 um with logic channels of 12 and 13.8 um,
-# the lanes 4 x 83.16 um with three 5.02 um channels, so the core is 390.42 um wide with
-# 0.2 um to spare. The die is half as tall, which leaves a 32.13 um strip over the 162 um lanes.
-export DIE_AREA = 0 0 392.58 196.29
-export CORE_AREA = 1.08 1.08 391.5 195.21
+# the lanes 4 x 81 um with three 5.02 um channels, so the core is 381.78 um wide with
+# 0.2 um to spare. The die is half as tall, which leaves a 32.13 um strip over the
+# 157.68 um lanes.
+export DIE_AREA = 0 0 383.94 191.97
+export CORE_AREA = 1.08 1.08 382.86 190.89
 # A halo of 2.6 um around each lane leaves no rows in the 5.02 um channels between lanes.
 export MACRO_ROWS_HALO_X = 2.6
 export MACRO_ROWS_HALO_Y = 2
@@ -57,7 +58,7 @@ export PIN_TABLE_FILE = $(REPO_ROOT)/doc/pins_cluster.rst
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PDN_TCL = $(REPO_ROOT)/flow/scripts/cluster_pdn.tcl
-export POST_PDN_TCL = $(REPO_ROOT)/flow/scripts/lane_stacks.tcl
+export POST_PDN_TCL = $(REPO_ROOT)/flow/scripts/cluster_post_pdn.tcl
 export POST_FLOORPLAN_TCL = $(REPO_ROOT)/flow/scripts/scan_replace.tcl
 
 # Placement
@@ -77,3 +78,4 @@ export FLOORPLAN_PIN_SIDES = ld_* W st_* W * N
 export FLOORPLAN_FACING = fakeregfile_128x64 E fakeregfile_64x64 E vlc_lane N
 export FLOORPLAN_SIGNAL_LAYER = M7
 export FLOORPLAN_SUPPLY_LAYER = M9
+export FLOORPLAN_M7_RESERVED = 0.3333

@@ -33,12 +33,12 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
-# Trial synthesis gave 4,316 um2 of cells besides the macros, and 4,253 flops add 310 um2
-# as scan flops. With 12% for taps, repair and the tree we expect about 5,200 um2 routed,
-# which at 44% needs 11,820 um2 of core beside the 1,124 um2 of macros. The core keeps
-# 1.08 um (four rows) inside the outline.
-export DIE_AREA = 0 0 83.16 162.0
-export CORE_AREA = 1.08 1.08 82.08 160.92
+# The routed lane of the first outline (83.16 x 162 um) held 4,903 um2 of standard cells, or
+# 41.47% of its 11,823 um2 of core beside the macros. At 44% those cells need 11,143 um2,
+# so with the 1,124 um2 of macros the core is 78.84 x 155.52 um (1,460 sites by 576 rows,
+# 44.0%), and the die, 1.08 um (four rows) larger on every side, is 81 x 157.68 um.
+export DIE_AREA = 0 0 81.0 157.68
+export CORE_AREA = 1.08 1.08 79.92 156.6
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 # Every macro is placed by our own script. The stock macro placer still runs its area check

@@ -3,7 +3,7 @@
 # Settings come from the level's config.mk: DIE_AREA, MAX_ROUTING_LAYER, the row halo
 # around macros, and FLOORPLAN_UTILIZATION (min and max percent), FLOORPLAN_PIN_SIDES
 # (pattern and side pairs, first match wins), FLOORPLAN_FACING (master and side, or
-# centre for the core's middle in x) and FLOORPLAN_SUPPLY_LAYER. CHECK_CASE names an
+# centre for the core's middle in x), FLOORPLAN_SUPPLY_LAYER and FLOORPLAN_M7_RESERVED. CHECK_CASE names an
 # optional script that edits the database first, to show that the check fails. With
 # CHECK_STAGE=global the cells are not legal yet, so only rows are held to the keep-outs.
 
@@ -220,6 +220,76 @@ foreach net [$block getNets] {
 }
 if {!$supply_wires} {
   fail "no supply wires"
+}
+
+# Reserved M7 tracks (FLOORPLAN_M7_RESERVED, the share that the chip keeps)
+# Full-height M7 obstructions must hold the share of the M7 tracks, and no supply shape of
+# the grid, wire or via pad, may lie in them. Routed shapes are checked on the GDS by
+# check_m7.py.
+if {[info exists ::env(FLOORPLAN_M7_RESERVED)]} {
+  set m7 [$tech findLayer M7]
+  set tracks [lsort -integer [[$block findTrackGrid $m7] getGridX]]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7} {
+      if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} {
+        fail "M7 obstruction at [um [$box xMin]] to [um [$box xMax]] um does not run the full height"
+      }
+      lappend bands [list [$box xMin] [$box xMax]]
+    }
+  }
+  set reserved 0
+  foreach track $tracks {
+    foreach band $bands {
+      if {$track > [lindex $band 0] && $track < [lindex $band 1]} {
+        incr reserved
+        break
+      }
+    }
+  }
+  set share [expr {double($reserved) / [llength $tracks]}]
+  puts [format "check_floorplan: %d of %d M7 tracks reserved (%.1f%%) in %d bands" \
+    $reserved [llength $tracks] [expr {100 * $share}] [llength $bands]]
+  if {$share < $::env(FLOORPLAN_M7_RESERVED)} {
+    fail [format "%.1f%% of the M7 tracks reserved, the plan keeps %.1f%% for the chip" \
+      [expr {100 * $share}] [expr {100 * $::env(FLOORPLAN_M7_RESERVED)}]]
+  }
+  set intruders 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        set ranges {}
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+          }
+          set x [lindex [$sbox getViaXY] 0]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m7} {
+              lappend ranges [list [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+            }
+          }
+        } elseif {[$sbox getTechLayer] eq $m7} {
+          lappend ranges [list [$sbox xMin] [$sbox xMax]]
+        }
+        foreach range $ranges {
+          foreach band $bands {
+            if {[lindex $range 1] > [lindex $band 0] && [lindex $range 0] < [lindex $band 1]} {
+              incr intruders
+              if {$intruders <= 5} {
+                fail "$net_name has an M7 shape at [um [lindex $range 0]] to [um [lindex $range 1]] um in a reserved band"
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$intruders > 5} {
+    fail "$intruders supply shapes on M7 in reserved bands in all"
+  }
 }
 
 if {[llength $failures]} {

@@ -11,16 +11,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name cluster -voltage_domains CORE
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# The chip's bumps stand on a grid of an eighth of the die's width, and M9 runs at an eighth
+# of that, so that every bump column lies midway between a VSS strap and the VDD strap 3 um
+# east of it, and every 16 um pad covers three straps of its own net. The top's M5 straps
+# stand under the M9 straps of their net, so that every stack through M7 (M5 to M8 here,
+# M6 to M9 over the lanes) sits within about 0.7 um of an M9 strap's centre, and the tracks
+# midway between the straps stay free for the chip's buses (m7_reserve.tcl).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set mesh_pitch [expr {floor(1000 * $die_width / 64) / 1000.0}]
+set vss_centre -1.5
+# pdngen wants each strap pair within half the pitch.
+set pair_distance [expr {floor(1000 * $mesh_pitch / 2) / 1000.0}]
+puts [format "cluster_pdn: M9 pitch %.3f um for a die %.3f um wide" $mesh_pitch $die_width]
+# pdngen measures an offset from the core's edge to the centre of the first strap, VSS here.
+set mesh_offset [format %.3f [expr {fmod($vss_centre - $core_left + 2 * $mesh_pitch, $mesh_pitch)}]]
+add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing [expr {$pair_distance - 0.12}] -pitch $mesh_pitch \
+  -offset $mesh_offset
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
 # The first mesh (M8 at 20 um, M9 at 12.268 um) dropped 9.5% on VDD and 20.7% on VSS: the
 # west end reached M8 through 24 single-cut stacks a net, and a VSS pad met one strap where
-# a VDD pad met two. M8 now runs at 6 um, and M9 at an eighth of the bump pitch, so that
-# every 16 um pad covers two or three straps of its own net. The top's cells between two
-# pads of a net dropped up to 26.7 mV on VSS, so both layers are now near the deck's
-# widest strap (2 um) at its spacing for wide metal (1 um).
+# a VDD pad met two. The top's cells between two pads of a net then dropped up to 26.7 mV
+# on VSS, so both layers are near the deck's widest strap (2 um) at its spacing for wide
+# metal (1 um).
 add_pdn_stripe -grid cluster -layer M8 -width 1.96 -spacing 1.04 -pitch 6 -offset 1
-add_pdn_stripe -grid cluster -layer M9 -width 2.0 -spacing 1.067 -pitch 6.134 -offset 0.4575
+add_pdn_stripe -grid cluster -layer M9 -width 1.98 -spacing [expr {$pair_distance - 1.98}] -pitch $mesh_pitch \
+  -offset $mesh_offset
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}

@@ -1,7 +1,6 @@
 # Cluster routing layers
-# A third of the M7 tracks belong to the chip's L2 buses overhead, so M7 keeps half of
-# its capacity where the other layers keep three quarters.
+# The chip's third of M7 is held by routing obstructions (m7_reserve.tcl), which the global
+# router counts already, so M7 keeps the same share as the other layers.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M7 0.5
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

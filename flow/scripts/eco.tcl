@@ -133,6 +133,12 @@ if {$setup_worst < 0} {
 if {$hold_worst < 0} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 }
+# One load-bus driver of the cluster (place5705, full run 2) kept its slew miss through the
+# first pass, at 0.3212 ns against 0.32, so what misses still gets a pass at twice the margin.
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  puts "eco: [sta::max_slew_violation_count] slew violations left, repairing at twice the margin"
+  repair_design -slew_margin [expr {2 * $::env(ECO_SLEW_MARGIN)}] -cap_margin [expr {2 * $::env(ECO_SLEW_MARGIN)}] -verbose
+}
 eco_slack_report "after repair (changed nets estimated)"
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
   capacitance violations after repair"

@@ -40,3 +40,13 @@ foreach bterm [$block getBTerms] {
   $bpin setPlacementStatus PLACED
   break
 }
+
+# Where M7 tracks are reserved, a VDD strap is drawn through the first reserved band.
+foreach obstruction [$block getObstructions] {
+  set band [$obstruction getBBox]
+  if {[[$band getTechLayer] getName] eq "M7"} {
+    set swire [lindex [[$block findNet VDD] getSWires] 0]
+    odb::dbSBox_create $swire [$band getTechLayer] [$band xMin] [$band yMin] [$band xMax] [expr {[$band yMin] + 10000}] STRIPE
+    break
+  }
+}

@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and
 who worked concrete cases through it. A second reading of the plan and the
-requirements added the cases S1 to S4. Each row gives the failing case, its
+requirements added the cases S1 to S4. The changes after the first full pass
+(the smaller outline, the M7 reservation in the layout, the drop analysis's
+macro power and the final revision in the frozen outline) had a review of their
+own, whose findings are P1 to P7. Each row gives the failing case, its
 severity, what the design does about it, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -131,3 +134,82 @@ Findings
        has arrived, and the default image is used while the APB side is in
        reset.
      - ``reset_core`` (``CTRL.sat`` programmed, first ADD after the reset).
+
+Changes after the first full pass
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 9 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The flow's abstract writer, and a single obstruction over the
+       outline, block all of M7 in the cluster's abstract, so the chip
+       could not route over the reserved tracks.
+     - serious
+     - The cluster's abstract (``flow/scripts/cluster_abstract.tcl``)
+       obstructs M7 over the outline less a window around each reserved
+       band.
+     - ``check_abstract.py`` in CI on the floorplan's abstract, shown
+       failing on the flow's own abstract; again on the final layout
+       (``make final-checks``).
+   * - P2
+     - The supply stacks through M7 sit on every M9 strap and on the
+       strip's M5 pairs, which were not aligned with M9, so only about
+       2,100 full-height M7 tracks were free against the 2,000 that a third
+       needs, and a few wide bands could not exist.
+     - serious
+     - The top's M5 straps stand under the M9 straps of their net, and the
+       reserved tracks form bands midway between neighbouring M9 straps,
+       two in each M9 pitch, left out over the register files
+       (``flow/scripts/m7_reserve.tcl``).
+     - ``check_floorplan.tcl`` (share of reserved tracks, no supply shape in
+       a band), shown failing on a VDD strap drawn through a band;
+       ``check_m7.py`` on the final GDS, shown failing on a planted wire;
+       cluster global route with no strip overflow.
+   * - P3
+     - The bump pitch is an eighth of the die's width but the M9 pitch was
+       fixed at 6.134 um, so at 384 um only 6 of the 16 VSS pads still
+       covered three VSS straps.
+     - serious
+     - The M9 pitch is derived from the die's width (an eighth of the bump
+       pitch), and every bump column lies midway between a VSS strap and
+       the VDD strap east of it.
+     - ``signoff`` ir at the cluster on the new outline;
+       ``bump_sources.tcl`` stops on a pad over none of its straps.
+   * - P4
+     - At a 78.84 um lane core the M5 pair nearest the east bank falls in
+       its halo and is dropped, and the east rows end about 3.3 um of rail
+       from a strap.
+     - moderate
+     - The lane's M5 pairs are spread evenly between the banks' halos, the
+       first and last 0.09 um inside them (``flow/scripts/lane_pdn.tcl``).
+     - ``signoff`` ir at the lane on the new outline.
+   * - P5
+     - With real M7 obstructions, the global router's M7 adjustment of 0.5
+       counts the reservation twice.
+     - moderate
+     - M7 takes the same adjustment as the other layers (0.25).
+     - Cluster global route record.
+   * - P6
+     - At 47.5% the final revision leaves about 50 um2 under 48%, about 1%
+       of the base's cells, while its partial sums alone are about 256
+       flops (about 92 um2).
+     - moderate
+     - The final revision's patch is synthesized on trial before the
+       outline is fixed, and the outline serves 44% at base and at most
+       48% in the final revision.
+     - Utilization of both routed revisions by ``utilization.tcl``.
+   * - P7
+     - The cluster's size ceiling is 36,000 synthesized cells against
+       28,842 now, and the final revision adds the shared adder and the
+       two-word completion.
+     - moderate
+     - None to the plan. The final revision's trial synthesis reports the
+       top's count.
+     - ``signoff`` size at ``cluster-final``.

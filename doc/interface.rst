@@ -101,6 +101,8 @@ Code   Name      Result for each active element ``i``
 0x05   XOR       ``vd[i] = vs1[i] ^ b[i]``
 0x08   FMA       ``vd[i] = vs1[i] * vs2[i] + x`` (FP32, fused)
 0x09   FMAS      ``vd[i] = vs1[i] * x + vs2[i]`` (FP32, fused)
+0x0C   SUM       sum of ``vs1[i]``, integer (final revision only)
+0x0D   FSUM      sum of ``vs1[i]``, FP32 (final revision only)
 0x10   CMPEQ     ``md[i] = vs1[i] == b[i]``
 0x11   CMPLT     ``md[i] = vs1[i] < b[i]``, signed
 0x12   CMPLTU    ``md[i] = vs1[i] < b[i]``, unsigned
@@ -116,11 +118,12 @@ Code   Name      Result for each active element ``i``
 The compares write ``md`` from ``vd[2:0]``. Fields that an operation does
 not use are ignored: ``vd[4:3]`` of compares and mask operations, the upper
 bits of ``ma`` and ``mb``, ``vs1[4:2]`` of MSETW, ``masked`` of mask
-operations, ``sel`` of FMA, FMAS, LOAD and STORE, and the reserved bits. The mask operations (0x20 to
+operations, ``sel`` of FMA, FMAS, LOAD and STORE, ``vd``, ``vs2``, ``sel``
+and ``x`` of SUM and FSUM, and the reserved bits. The mask operations (0x20 to
 0x24) take no mask, are carried out by the top and never reach a lane. Any
 other code is illegal: it changes nothing and completes with the ``illegal``
-bit set. Codes 0x0C and 0x0D are reserved for the reductions of the final
-revision.
+bit set. SUM and FSUM exist only in the final revision, and the base revision
+treats codes 0x0C and 0x0D as illegal.
 
 ADD and SUB wrap, unless the control bit ``CTRL.sat`` is set, in which case a
 result that overflows is clamped to 0x7FFFFFFF or 0x80000000. In both cases
@@ -169,9 +172,9 @@ Bits    Field     Meaning
 7:0     count     active elements, 0 to 128 (mask and illegal ops: 0)
 8       NX        inexact, FP32 operations
 9       UF        underflow, FP32 operations
-10      OF        overflow, FP32 operations and integer ADD and SUB
+10      OF        overflow, FP32 operations and integer ADD, SUB and SUM
 11      NV        invalid, FP32 operations
-12      more      a second word follows (0 in this revision)
+12      more      a second word follows (SUM and FSUM only)
 13      illegal   the code was not a defined operation
 15:14   --        0
 21:16   code      the operation's code
@@ -186,8 +189,133 @@ reached the mask register, a load when its last group has been written, and a
 store when its last group has entered the store queue. A mask operation
 completes once each lane's slice has been written.
 
-The final revision adds reductions, whose completion is two words: the word
-above with ``more`` set, then the 32-bit sum in the next cycle.
+SUM and FSUM complete with two words in consecutive cycles, the word above
+with ``more`` set and then the 32-bit sum, as described under the reductions
+below. Every other operation has ``more`` clear.
+
+Reductions (final revision)
+---------------------------
+
+SUM and FSUM add the active elements of ``vs1`` and return the sum in the
+second word of their completion. They are masked by ``masked`` and ``mreg``
+like any other operation and write no vector or mask register. SUM adds
+two's-complement 32-bit integers and FSUM adds FP32 values.
+
+The additions are done in a fixed order that depends only on the mask. Bank
+conflicts, pending groups, the lanes' drift and every other stall change when
+the sum arrives but never its value or its flags. The order has three steps.
+
+**Partial sums in the slots.** In each lane the ``j``-th active element of a
+group (``j`` counted from 0 in element order within the group) is added by
+slot ``j mod SLOTS``. With ``SLOTS`` = 2 the first and third active elements
+of a group go to slot 0 and the second and fourth to slot 1, and every group
+starts again at slot 0. Each slot keeps four partial sums, one for each stage
+of its adder. The ``n``-th element that slot ``s`` adds in the operation
+(``n`` from 0, in group order) goes into partial sum ``P(s, n mod 4)``. A
+slot takes at most 16 elements of an operation, so with ``x(s, n)`` for that
+element::
+
+    P(s, p) = (((z + x(s, p)) + x(s, p+4)) + x(s, p+8)) + x(s, p+12)
+
+where the terms of elements that the slot did not take are left out. The
+starting value ``z`` is -0 (0x80000000) for FSUM and 0 for SUM. A partial sum
+that takes no element keeps ``z``, which leaves every sum unchanged.
+
+**Lane fold.** Each lane adds its eight partial sums in one fixed tree::
+
+    L(k) = ((P(0,0) + P(0,1)) + (P(0,2) + P(0,3))) + ((P(1,0) + P(1,1)) + (P(1,2) + P(1,3)))
+
+**Cluster fold.** The top adds the four lane sums in lane order::
+
+    C = ((L(0) + L(1)) + L(2)) + L(3)
+
+The second word carries ``C``, except that it is 0 when the count is 0, so an
+FSUM with no active element returns +0.
+
+For example, take an FSUM whose mask in lane 0 holds elements 0 to 3, element
+6 and elements 8, 9 and 11, with ``e`` standing for the element values of
+``vs1``:
+
+======= ========== ==================== ====================
+Group   Active     Slot 0 takes         Slot 1 takes
+======= ========== ==================== ====================
+0       0, 1, 2, 3 e0 (n=0), e2 (n=1)   e1 (n=0), e3 (n=1)
+1       6          e6 (n=2)             --
+2       8, 9, 11   e8 (n=3), e11 (n=4)  e9 (n=2)
+======= ========== ==================== ====================
+
+Slot 0 then holds ``P(0,0) = (z + e0) + e11``, ``P(0,1) = z + e2``,
+``P(0,2) = z + e6`` and ``P(0,3) = z + e8``, and slot 1 holds
+``P(1,0) = z + e1``, ``P(1,1) = z + e3``, ``P(1,2) = z + e9`` and
+``P(1,3) = z``. The lane fold then adds these as above.
+
+This order awaits the architecture group's approval and may change until
+then. The reference model and the testbench take it from this section.
+
+FP32 additions
+~~~~~~~~~~~~~~
+
+Every ``+`` of an FSUM is one FP32 addition under the FP32 rules given with
+the operation table, the same result and flags as FMA gives for
+``a * 1.0 + b``. Each addition rounds once, to nearest with ties to even. A
+subnormal operand is read as a zero of its sign, a sum below
+2\ :sup:`-126` becomes a zero of its sign with UF and NX, and a sum beyond the
+largest finite value becomes an infinity with OF and NX. NV is set for a
+signalling NaN operand and for the sum of opposite infinities, and every NaN
+result is 0x7FC00000. An exact zero sum is +0 unless both operands are -0.
+
+Because each element first meets ``z`` = -0, every element goes through these
+rules even when it is alone in its partial sum: a subnormal element counts as
+a zero of its sign, a NaN element becomes 0x7FC00000 and a signalling NaN sets
+NV. The intermediate sums are rounded, so ``C`` can differ from the correctly
+rounded sum of the elements, and whether opposite infinities meet (NV) or a
+sum overflows (OF) also depends on the order.
+
+Integer additions
+~~~~~~~~~~~~~~~~~
+
+Every ``+`` of a SUM is the ADD of the operation table. It wraps, or, when
+``CTRL.sat`` was set as the SUM was taken, clamps an overflowing result to
+0x7FFFFFFF or 0x80000000, and in both cases an overflow sets OF. With
+``CTRL.sat`` a clamped value enters the following additions, so the sum
+depends on the order. Without it the sum is the elements' sum modulo
+2\ :sup:`32` in any order, but OF still follows the order above.
+
+Completion of a reduction
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ============================================================
+Word      Contents
+========= ============================================================
+first     the completion word with ``more`` set: the count of active
+          elements (0 to 128), the code, the ``id``, and the flags
+second    the sum ``C`` (FP32 bits for FSUM, two's complement for SUM)
+========= ============================================================
+
+The flags of the first word are the OR over every addition of the operation,
+in the slots, the lane folds and the cluster fold: NX, UF, OF and NV for FSUM
+and OF alone for SUM. The second word follows in the next cycle with
+``cmp_valid`` high, and no other word comes between them. ``PERF_OPS``
+counts a reduction once and ``PERF_ELEMS`` adds the count of its first word.
+The second word is counted by neither.
+
+In each lane a reduction reads ``vs1`` like any other operation and, because
+it writes no register, sets no pending bit. The lane reports it on ``done_``
+once its fold has finished, with its count, the OR of the flags of its own
+additions, and ``L(k)`` on ``done_data``. A lane with no active element
+reports ``z``. ``done_data`` is 0 for every other operation.
+
+A reduction waits at issue in a lane until the lane has finished folding the
+previous reduction, and the top keeps two lane sums for each lane, so it
+offers a lane a reduction only while fewer than two of that lane's earlier
+reductions wait for their completion words. Other operations are held only
+where they queue behind such a reduction.
+
+A core reset loses a reduction in flight with its partial sums, like any
+other operation. When the core reset is asserted in the cycle of a first word,
+the second word is not sent. After the reset every reduction starts again from
+``z``. An APB reset alone does not disturb a reduction in flight, which keeps
+the ``CTRL.sat`` value that was sampled when it was taken.
 
 Load port
 ---------
@@ -236,7 +364,7 @@ Address Name         Access Side     Contents
 0x004   CTRL         RW     APB      bit 0 ``sat``, bit 1 ``count_en``; reset 0
 0x008   STATUS       RO     core     bit 0 ``idle``, bit 1 ``load_overrun``
 0x00C   SYNC         RO     APB      bit 0 ``core_in_reset``, bit 1 ``image_busy``
-0x010   PERF_OPS     RO     core     completion words sent while ``count_en``
+0x010   PERF_OPS     RO     core     operations completed while ``count_en``
 0x014   PERF_ELEMS   RO     core     sum of their counts
 0x018   PERF_BUSY    RO     core     cycles with an operation in flight, while ``count_en``
 ======= ============ ====== ======== =========================================
@@ -253,7 +381,8 @@ and read data 0.
 The core-side registers are held in the ``clk`` domain and cleared by the core
 reset (``load_overrun`` too). The counters count when a completion word is
 sent, with the ``count_en`` value that the core side holds then; mask
-operations and illegal codes count as operations with no elements. A read takes a snapshot there, which crosses
+operations and illegal codes count as operations with no elements, and a
+reduction counts once. A read takes a snapshot there, which crosses
 back in registers that have no reset.
 
 ``CTRL`` is the control image. After a write to it, and after either reset
@@ -331,6 +460,9 @@ ALU write-back and load group on one bank write port  the ALU write goes first, 
 Masked op whose mask is still being written           its mask stream takes the compare flags as they arrive
 Two compares to one mask register in one lane         the second waits until every flag group of the first has arrived
 Load finishes after later ops                         later ops complete after it: completion is in op order
+Reduction behind a reduction in one lane              waits at issue until the lane has folded the first
+Lane with two reductions waiting for completion       its next reduction stays in the queue
+Word due in the cycle of a reduction's second word    waits a cycle: the two words are never split
 APB access to a core-side register in a core reset    ends with ``apb_pslverr`` and read data 0
 CTRL written while a transfer is under way            the last value is sent after the transfer
 Operation offered in the first cycle after core reset waits (``seq_ready`` low) until the image has arrived
@@ -432,7 +564,7 @@ groups a cycle for the cluster.
 including groups with no active element, in group order. Every lane
 operation ends with one ``done_`` beat. ``done_`` and ``flag_`` have no
 backpressure, and ``done_`` beats may come out of operation order because a
-load waits for its data.
+load waits for its data or a reduction folds its partial sums.
 
 **Loads and stores in the lane.** A lane keeps up to sixteen load groups
 that it has issued and not yet received, and three received groups waiting

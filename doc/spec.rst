@@ -159,6 +159,23 @@ goal for a sustained dense workload is 7.6 elements a cycle, 95% of the peak.
 A sparse group takes one cycle whatever its density, so the sparse peak is
 four groups a cycle and its goal 3.8.
 
+The planned size is the trial synthesis's (runs/sizing.rst), not the
+requirements' estimates, which assumed smaller FP32 slots and mask unit:
+
+========= ======================== ==========================
+Level     Requirements' estimate   Trial synthesis, logic cells
+========= ======================== ==========================
+Lane      about 26,000             33,145 at ``SLOTS`` = 2
+Top       about 12,000             28,842
+Cluster   about 116,000            about 161,000
+========= ======================== ==========================
+
+``SLOTS`` = 1 would bring the lane to 23,883 cells, nearer the estimate, but it
+would halve the two active elements a cycle that each lane must retire, so
+``SLOTS`` stays at 2. The ``cells`` figure of the sign-off limits is a ceiling
+for the size check (synthesized cells at most 1.5 times it), not the planned
+size.
+
 Sixteen operation numbers cover the eight queue entries and the operations
 that have left the queue but not completed. A load whose data is slow holds
 its number, so at most fifteen later operations can be accepted behind it.
@@ -192,24 +209,34 @@ first stage.
 Power grid
 ----------
 
-The lane's grid is M1 and M2 rails with M5 and M6 straps at 5.4 um. Over the
-register files, whose supply pins run across them on M4, the M5 straps stand
-at 1.08 um, eight of each net a macro, because at 5.4 um a macro met only one
-or two and dropped 1% on its own. The core's M5 pairs stand 0.1 um from the
-core's west edge and every 5.4 um after, so that no pair crosses a bank's
-2 um halo: the rows beside each bank then end within 0.7 um of a strap of each
-net. pdngen drops a strap that crosses a halo, and at an offset of 0.3 um the
-east bank's rows had ended 5.4 um of rail from their nearest VDD strap.
+The lane's grid is M1 and M2 rails with M5 and M6 straps. Over the register
+files, whose supply pins run across them on M4, the M5 straps stand at
+1.08 um, eight of each net a macro, because at 5.4 um a macro met only one or
+two and dropped 1% on its own. pdngen drops a core strap that crosses a bank's
+2 um halo, and rows that end at a halo are then fed along their rails from the
+last strap before it. So the core's M5 pairs are spread evenly between the two
+banks' halos, the first and the last 0.09 um inside them, at the pitch nearest
+5.4 um that does this, and keep that pitch out to the core's edges. In the
+81 um lane the halos are 58.12 um apart and the pitch is 5.238 um (eleven
+pitches). At a fixed 5.4 um the pair nearest the east bank had fallen in its
+halo, and those rows ended 3.3 to 5.4 um of rail from a VDD strap (0.759% in
+lane final 4).
 
-The cluster's grid is an M8 and M9 mesh. M8 runs east to west at 6 um, 1.96 um
-wide, and M9 north to south at 6.134 um, an eighth of the bump pitch, 2 um
-wide. Both are close to the deck's widest strap (2 um) at its spacing for wide
-metal (1 um). The mesh reaches the top's M5 straps and each lane's M6 straps
-through stacked vias with only small M7 pads, so the M7 tracks stay free for
-the chip's L2 buses. The stacks' cuts stand 0.078 um apart (0.334 by 0.114 um
-on the lanes' stacks, whose V6 cuts are 0.288 um long), in arrays small enough
-that no M6 or M7 pad exceeds the 0.64 um width limit. The cluster's register
-files get M5 straps at 1.08 um like the lane's.
+The cluster's grid is an M8 and M9 mesh. M8 runs east to west at 6 um,
+1.96 um wide. M9 runs north to south at an eighth of the bump pitch, which is
+an eighth of the die's width, so at 383.94 um the M9 pitch is 5.999 um, with
+straps 1.98 um wide and each VDD strap 2.999 um east of a VSS strap. Both layers
+are close to the deck's widest strap (2 um) at its spacing for wide metal
+(1 um). Each bump column lies midway between a VSS strap and the VDD strap
+east of it, so every 16 um pad covers three straps of its own net whatever the
+die's width. The mesh reaches the top's M5 straps and each lane's M6 straps
+through stacked vias with only small M7 pads. The top's M5 straps stand under
+the M9 straps of their net (the same pitch, 0.12 um wide), so that every stack
+through M7 lies within about 0.7 um of an M9 strap's centre and the tracks
+between them can be reserved for the chip. The stacks' cuts stand 0.078 um
+apart (0.334 by 0.114 um on the lanes' stacks, whose V6 cuts are 0.288 um
+long), in arrays small enough that no M6 or M7 pad exceeds the 0.64 um width
+limit. The cluster's register files get M5 straps at 1.08 um like the lane's.
 
 The core's M8 stops at the lanes, so the lanes' grid adds M8 straps of its own,
 2 um wide and 10.8 um apart for each net, midway between the lanes' M6 strap
@@ -219,16 +246,23 @@ three V7 and two V8 cuts each). Sign-off's drop analysis feeds each lane strap
 at its middle, where one stack a crossing and no M8 had left the lanes' pins
 24 to 37 mV down.
 
-The mesh is fed at the chip's bump pads, which stand on a square grid of
-49.07 um (an eighth of the cluster's width) from (24.54, 24.54) um, VDD and
-VSS alternating like a checkerboard, 16 bumps each, with pads 16 um square.
-The M9 straps are placed so that every pad covers three straps of its own net.
-Each pad is given to sign-off as points every 4 um along those straps, not as
-one point. The 3% static drop is shared out as 0.75% inside the lane and 2.25%
+The mesh is fed at the chip's bump pads, which stand on a square grid of an
+eighth of the cluster's width (47.99 um) from half a pitch inside its
+south-west corner, VDD and VSS alternating like a checkerboard, 16 bumps each,
+with pads 16 um square. Each pad is given to sign-off as points every 4 um
+along the straps of its net under it, not as one point
+(``flow/scripts/bump_sources.tcl``, which stops on a pad over none of its
+straps). The 3% static drop is shared out as 0.75% inside the lane and 2.25%
 for the cluster down to the lane pins, since the drops of the two levels add.
-Macro power for the drop is 4 mW for each 128 x 64 macro and 3 mW for each
-64 x 64. At about 3.2 W/mm2 (the four lanes draw 51 mW each) the first mesh,
-with M8 at 20 um and M9 at 12.268 um, dropped 9.5% on VDD and 20.7% on VSS.
+
+The requirements give 4 mW for each 128 x 64 register file and 3 mW for each
+64 x 64 for the drop. Sign-off takes a macro's power from its Liberty view,
+which gives 4.97 mW for every register file at the workload (both clock pins
+switching every cycle), and would add any figure given in the limits on top
+of that. The limits therefore give no macro power, and the drop is computed at
+4.97 mW for every register file, above both of the requirements' figures, so
+the drop figures are upper bounds. Full runs 1 and 2 had 4 and 3 mW added,
+8.97 and 7.98 mW a macro, and read 2.89% on VSS at the west register files.
 
 Floorplan
 ---------
@@ -236,17 +270,26 @@ Floorplan
 Lane
 ~~~~
 
-The lane's outline is 83.16 x 162 um. The trial synthesis gave 4,316 um2 of
-standard cells besides the macros. With 12% more for taps, repair buffers and
-the clock tree we expect about 5,200 um2 after routing, which at the plan's
-44% needs 11,820 um2 of core beside the 1,124 um2 of the four macros. The
-final revision's 8% more logic then lands at about 48%.
+The lane's outline is 81 x 157.68 um (12,772 um2). The first outline,
+83.16 x 162 um, was sized from the trial synthesis and routed at 41.47% by the
+plan's metric (4,903 um2 of standard cells over 11,823 um2 of core beside the
+macros, full run 2), 2.5 points under the plan's 44%. At 44% the same cells
+need 11,143 um2 beside the 1,124 um2 of the four macros, so the core is
+78.84 x 155.52 um (1,460 sites by 576 rows), inside 1.08 um (four rows) of the
+outline on every side. The final revision's logic goes into the same outline,
+and it must land at or under 48% there. At 44% this leaves about 445 um2 (9%
+of the base's cell area) for the plan's 8% more logic (about 390 um2), so only
+about 50 um2 of margin, and the final revision's patch is synthesized on trial
+before its layout.
 
 The two banks stand as two columns at the west and east edges of the lane,
 two macros each, with their pins (on M4, on the macros' long edge) facing the
-centre. The staging registers, the scanner and the compaction multiplexers
-sit between the two pin edges, the slots below them, and the port registers
-along the north edge, where every signal pin of the lane is placed. The slot
+centre. Each bank is read into the staging registers between the banks and
+written from the crossbar behind the slots, so the banks stand at the middle
+of the core's height. The staging registers, the scanner and the compaction
+multiplexers sit between the two pin edges, the slots above and below them,
+and the port registers along the north edge, where every signal pin of the
+lane is placed. The rows north and south of the banks span the whole width. The slot
 region is where the final revision's logic lands, which is why the lane is
 sized at 44% now.
 
@@ -258,8 +301,11 @@ higher.
 Cluster
 ~~~~~~~
 
-The cluster is a 2:1 rectangle of 392.58 x 196.29 um. A north strip 32.13 um
-tall spans the whole width and holds
+The cluster is a 2:1 rectangle of 383.94 x 191.97 um (73,705 um2). Across,
+the register file columns take 2 x 8.36 um with logic channels of 12 and
+13.8 um, the lanes 4 x 81 um with three channels of 5.02 um, and the core keeps
+1.08 um from each edge and 0.2 um to spare. A north strip 32.13 um
+tall, the height left over the 157.68 um lanes, spans the whole width and holds
 the sequencer queue, dispatch, mask registers, completion and APB near its
 centre, under the ``seq_``, ``cmp_`` and ``apb_`` pins on the north edge. Two
 columns at the west hang from the strip: the load buffer's two macros at the
@@ -271,7 +317,7 @@ one row below the strip, east of the columns, with channels of about 5 um,
 which hold no rows,
 so that every lane bus runs straight up into the strip and none crosses a
 lane. The channels carry only the clock and power. A third of the M7 tracks is
-held for the chip's L2 buses passing overhead.
+held for the chip's L2 buses passing overhead, as described below.
 
 The strip's height comes from its horizontal tracks. M4 and M6 give about 36
 tracks a micron, of which the global router keeps a quarter, so about 27 are
@@ -279,6 +325,35 @@ usable. The busiest section, beside the centre, carries the shared load bus,
 the store chain and two lanes' ``op_``, ``mask_``, ``flag_`` and ``done_``
 buses, about 520 wires, which needs about 19 um of the strip. The rest of the
 strip's 30 um holds the top's rows of logic.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+The chip's L2 buses run north to south over the cluster on M7, which has
+5,999 tracks at 0.064 um across the die. A third of them, 2,000, must stay
+free in the layout, not only in the global router's capacity. The supply
+stacks through M7 stand within about 0.7 um of the M9 straps' centres
+(2.999 um apart), so the reserved tracks are taken as bands midway between
+neighbouring M9 straps, two in each M9 pitch, each the same number of tracks.
+A band that would come within M7's spacing (0.032 um) of a supply shape is left
+out, which happens over the register files, whose own M5 straps reach M8 every
+1.08 um. The bands are widened a track at a time until they hold a third of the
+tracks. On the base floorplan this gives 121 bands of 17 tracks
+(1.088 um of wire edges), 2,057 tracks or 34.3%, with five midpoints left out
+(``flow/scripts/m7_reserve.tcl``).
+
+Each band is a routing obstruction on M7 over the full height of the die,
+covering exactly the wires of its tracks, so the cluster still routes the
+tracks beside a band. The global router counts the obstructions, so M7 takes
+the same capacity adjustment as the other layers. The floorplan check fails on
+a reservation below a third and on any supply shape in a band, and
+``flow/scripts/check_m7.py`` fails on any M7 shape of the final GDS in a band.
+The cluster's abstract (``flow/scripts/cluster_abstract.tcl``) obstructs M7
+over the outline less a window around each band (the band and M7's spacing on
+each side), and ``flow/scripts/check_abstract.py`` holds it to that in CI and
+on the final layout. The bands' positions are written with the abstract
+(``m7_bands.txt``) for the chip's L2 routing.
+
 
 Timing budgets
 --------------
@@ -295,6 +370,12 @@ corner a register's clock-to-output is about 90 ps and 200 um of wire buffered
 in four stages about 185 ps, 290 ps with the 5% derates, and 50 ps is allowed
 for skew against the lane's mean arrival. The lane keeps at least 730 ps of
 the 1.111 ns for its own side, where every input goes straight to a register.
+
+Hold is repaired with margin inside the lane, because flat timing across the
+hierarchy reads a lane's hold 4 to 6 ps worse than the lane alone: the lane's
+routed ECO repairs hold at FF to a margin of 14 ps (flow/flow.mk,
+``LANE_ECO_SETTINGS``), and sign-off must read at least 8 ps at the lane. Full
+run 2 read +8.0 ps at the lane and +6.9 ps flat.
 
 The ``clk`` and ``pclk`` crossings are bounded with ``set_max_delay
 -ignore_clock_latency`` at one ``clk`` period, with ``set_false_path -hold``,
@@ -334,11 +415,13 @@ Murphi (``make model``), as described in :doc:`model_checks`.
 Outline and pins
 ----------------
 
-The outlines and pin positions below are those of the base revision's final
-layouts. They are frozen with the RTL, and the final revision must keep them
-exactly, so that the lane's abstract and the cluster's place in the chip stay
-as they are. The tables were generated from the base revision's layouts
-(``make pin-tables``). From then on the flow places every pin from them: the
+The outlines and pin positions below are frozen with the RTL, and the final
+revision must keep them exactly, so that the lane's abstract and the cluster's
+place in the chip stay as they are. The first tables were generated from the
+base revision's first layouts (``make pin-tables``). For the smaller outlines
+``flow/scripts/pin_outline.py`` moved every pin along its edge in proportion
+to the edge's new length, onto the next free track of its layer, so that every
+pin kept its edge and its order along it. From then on the flow places every pin from them: the
 floorplan puts each pin's shape where its table row says and fixes it, and
 stops on a pin missing from the table or from the design, on another outline or
 on a shape that reads back differently (``flow/scripts/pins_from_table.tcl``).

@@ -22,11 +22,13 @@ lane-final-4        signoff   +24.3      0         +9.0   0         0     13,472
 lane-halo-trial     signoff   --         --        --     0         0     13,472 (die) :doc:`lane-final-4` (ir and drc only; drop unchanged)
 cluster-final-2     signoff   +7.6       0         +7.3   0         0     77,058 (die) :doc:`cluster-final-2` (ir fails)
 cluster-final-3     signoff   +6.5       0         +7.6   0         0     77,058 (die) :doc:`cluster-final-3` (VSS drop open)
-release-1 (lane)    signoff   +24.3      0         +9.0   0         0     13,472 (die) :doc:`release-1` (make signoff; ir open)
-release-1 (cluster) signoff   +6.5       0         +7.6   0         0     77,058 (die) :doc:`release-1` (make signoff; VSS drop open)
-lane-grid-trial     ir only   --         --        --     0         0     13,472 (die) :doc:`release-1` (M5 offset 0.1; VDD 0.26%)
-release-2 (lane)    signoff   +19.5      0         +8.0   0         0     13,472 (die) :doc:`release-2` (SIGNOFF PASS)
-release-2 (cluster) signoff   +18.3      0         +6.9   0         0     77,058 (die) :doc:`release-2` (one slew miss; VSS drop open)
+full-run-1 lane     signoff   +24.3      0         +9.0   0         0     13,472 (die) :doc:`full-run-1` (make signoff; ir open)
+full-run-1 cluster  signoff   +6.5       0         +7.6   0         0     77,058 (die) :doc:`full-run-1` (make signoff; VSS drop open)
+lane-grid-trial     ir only   --         --        --     0         0     13,472 (die) :doc:`full-run-1` (M5 offset 0.1; VDD 0.26%)
+full-run-2 lane     signoff   +19.5      0         +8.0   0         0     13,472 (die) :doc:`full-run-2` (SIGNOFF PASS)
+full-run-2 cluster  signoff   +18.3      0         +6.9   0         0     77,058 (die) :doc:`full-run-2` (one slew miss; VSS drop open)
+outline-2 lane      placed    +82.1      0         --     0         --    12,772 (die) :doc:`outline-2` (44% outline; GRT 0 overflow)
+outline-2 cluster   floorplan --         --        --     --        --    73,705 (die) :doc:`outline-2` (M7: 2,057 of 5,999 tracks)
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

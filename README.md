@@ -10,12 +10,24 @@ proportion to its active elements. The block repeats 128 times on the chip.
 
 ![Routed cluster](runs/cluster_final.png)
 
-The routed cluster (392.58 x 196.29 um): the control strip along the north
-edge, the load buffer and store queue macros hanging from it at the west, and
-the four lanes (83.16 x 162 um each, [routed lane](runs/lane_final.png)) in one
-row below.
+The routed cluster of full run 2 (392.58 x 196.29 um, the first outline): the
+control strip along the north edge, the load buffer and store queue macros
+hanging from it at the west, and the four lanes (83.16 x 162 um each,
+[routed lane](runs/lane_final.png)) in one row below.
 
-**Status: not signed off.** RTL was frozen at commit 6788ada; two changes
+**Status: not signed off, and the current outline not yet routed.** The
+committed floorplan is the second outline, sized to the plan's 44% lane
+utilization: the lane at 81 x 157.68 um (12,772 um2 against the 12,800 um2
+goal) and the cluster at 383.94 x 191.97 um (73,705 um2 against 74,500), with
+the pins moved along their edges in order, the grids derived from the new
+widths, and a third of the cluster's M7 tracks reserved for the chip by
+routing obstructions ([outline-2](runs/outline-2.rst)). This commit's lane has
+been placed and its cluster floorplanned, and CI checks both; no `make
+signoff` has run on it yet. The layout figures in the table below come from
+full run 2 on the first outline (commit bc9aead), which this commit no longer
+builds.
+
+RTL was frozen at commit 6788ada; two changes
 followed, each with its reason from the first whole cluster sign-off
 ([cluster-signoff-1](runs/cluster-signoff-1.rst)): the RTL assertions wait
 until a reset has been seen (its `gatesim` report, commit 1844da1), and each
@@ -24,9 +36,9 @@ store-queue entry holds its own enables register (its `rtl` report, commit
 
 `make -j2 signoff` rebuilds both levels from a clean checkout into an empty
 build folder, runs `signoff` at both levels and the project's own checks.
-Release 1 (commit e87b44e, [release-1](runs/release-1.rst)) repeated every
-figure of the runs before it in 2 h 28 min. Release 2 (commit bc9aead,
-[release-2](runs/release-2.rst), 2 h 10 min), whose flow places every pin from
+Full run 1 (commit e87b44e, [full-run-1](runs/full-run-1.rst)) repeated every
+figure of the runs before it in 2 h 28 min. Full run 2 (commit bc9aead,
+[full-run-2](runs/full-run-2.rst), 2 h 10 min), whose flow places every pin from
 the specification's tables and moves the lane's M5 straps clear of the
 register-file halos, gives the figures below:
 
@@ -41,9 +53,9 @@ register-file halos, gives the figures below:
 
 ## Targets
 
-Figures are release 2's (commit bc9aead) unless the row says otherwise; the
-two sizes come from the synthesis runs named. The Run column names the run or
-record.
+Figures are full run 2's (commit bc9aead, first outline) unless the row says
+otherwise; the sizes come from the synthesis runs named. The Run column names
+the run or record.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -53,28 +65,31 @@ record.
 | Bench against the model | every run passes | bench items 15 of 15 (lane), 16 of 16 (cluster); lane netlist 24 of 24 in gatesim | `signoff` bench, gatesim, [lane-final-4](runs/lane-final-4.rst) | bc9aead |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 29/30, 20/20; lane 29/30, 16/20 | `signoff` mutants (CI) | bc9aead |
 | Line and branch coverage | 90% | lane 100% lines, 99.6% branches; cluster 99.3%, 99.1% | `signoff` coverage (CI) | bc9aead |
-| Lane setup, SS, routed | no negative slack | +19.5 ps | `signoff` lane, [release-2](runs/release-2.rst) | bc9aead |
+| Lane setup, SS, routed | no negative slack | +19.5 ps | `signoff` lane, [full-run-2](runs/full-run-2.rst) | bc9aead |
 | Lane hold, FF, routed | no negative slack | +8.0 ps | `signoff` lane | bc9aead |
 | Lane clock | skew within 55 ps, slew at most 60 ps | 24.2 ps skew, 16.9 ps slew, 207 ps insertion at SS | `signoff` lane clocks | bc9aead |
-| Lane utilization, plan's metric | 44% | 41.47% routed | `make lane-final-checks` | bc9aead |
+| Lane utilization, plan's metric | 44% | 41.47% routed on the first outline; the second outline is sized for 44% (41.3% placed, before the tree and repair) | `make lane-final-checks`; [outline-2](runs/outline-2.rst) | bc9aead; this commit |
+| Lane die area | at most 12,800 um2 | 12,772 um2 in this commit's floorplan, not yet signed off (13,472 in full run 2) | [outline-2](runs/outline-2.rst) | this commit |
+| Cluster die area | at most 74,500 um2 | 73,705 um2 in this commit's floorplan, not yet signed off (77,058 in full run 2) | [outline-2](runs/outline-2.rst) | this commit |
+| M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 full-height bands at the floorplan; the abstract leaves exactly them free (CI); not yet routed | `make cluster-abstract-check`, [outline-2](runs/outline-2.rst) | this commit |
 | SLVT share | at most 35% of cells | lane 25.9%; cluster top 12.5% | `vt_mix.tcl` | bc9aead |
 | Lane DRC, LVS, equivalence | clean | clean (LVS traces metal to pins; the kit has no deck) | `signoff` lane | bc9aead |
-| Lane static IR drop | 0.75% | 0.256% VDD, 0.297% VSS (0.759% VDD in release 1, before the M5 straps moved) | `signoff` lane ir | bc9aead |
+| Lane static IR drop | 0.75% | 0.256% VDD, 0.297% VSS (0.759% VDD in full run 1, before the M5 straps moved) | `signoff` lane ir | bc9aead |
 | Lane scan shift | every chain shifts | 4 chains pass; an open scan input fails trace and shift | `make scan-lane` | bc9aead |
-| Cluster setup, SS, routed | no negative slack | +18.3 ps | `signoff` cluster, [release-2](runs/release-2.rst) | bc9aead |
-| Cluster hold, FF, routed | no negative slack | +6.9 ps; clock skew 79.4 ps, insertion 398 ps, slew 42.7 ps | `signoff` cluster, release-2 | bc9aead |
-| Cluster slew and capacitance | within Liberty's and the SDC's limits | 1 pin over: place5705/Y 0.3212 ns against 0.32 at SS: **missed** (0 in release 1) | `signoff` cluster electrical, release-2 | bc9aead |
+| Cluster setup, SS, routed | no negative slack | +18.3 ps | `signoff` cluster, [full-run-2](runs/full-run-2.rst) | bc9aead |
+| Cluster hold, FF, routed | no negative slack | +6.9 ps; clock skew 79.4 ps, insertion 398 ps, slew 42.7 ps | `signoff` cluster, full-run-2 | bc9aead |
+| Cluster slew and capacitance | within Liberty's and the SDC's limits | 1 pin over: place5705/Y 0.3212 ns against 0.32 at SS: **missed** (0 in full run 1) | `signoff` cluster electrical, full-run-2 | bc9aead |
 | Cluster global route (R4) | no overflow in the north strip | 0 on every layer, 416,557 um; the strip's centre at 80 to 100% of capacity ([map](runs/cluster_congestion.png), drawn in cluster-final-3 and not redrawn since) | `make cluster-congestion`, [cluster-final-2](runs/cluster-final-2.rst) | bc9aead |
-| Cluster detailed route | no router violation | 0 after six passes, and 0 after the ECO | release-2 | bc9aead |
+| Cluster detailed route | no router violation | 0 after six passes, and 0 after the ECO | full-run-2 | bc9aead |
 | Cluster DRC, LVS, equivalence | clean | DRC clean (11,921 violations in sign-off 1); LVS and equivalence pass | `signoff` cluster | bc9aead |
-| Cluster static IR drop at the bumps | 2.25% | VDD 2.04%; VSS 2.89% at the west register files: **missed**, with each register file at more than twice the requirements' power (1.24% and 1.62% at their figures, see below) | `signoff` cluster ir, release-2 | bc9aead |
-| Flat timing across the hierarchy | no negative slack | setup +18.3 ps at SS, hold +6.9 ps at FF (-4.3 ps in cluster-final-2) | `make flat-timing`, release-2 | bc9aead |
-| Clock across the hierarchy | skew and insertion reported | SS, `func`: 135.9 ps skew over 22,204 registers; top mean 398.0 ps, lanes' mean 367.0 ps | `make flat-timing`, release-2 | bc9aead |
+| Cluster static IR drop at the bumps | 2.25% | VDD 2.04%; VSS 2.89% at the west register files: **missed**, with each register file at more than twice the requirements' power (1.24% and 1.62% at their figures, see below); not yet run with the limits' new macro power | `signoff` cluster ir, full-run-2 | bc9aead |
+| Flat timing across the hierarchy | no negative slack | setup +18.3 ps at SS, hold +6.9 ps at FF (-4.3 ps in cluster-final-2) | `make flat-timing`, full-run-2 | bc9aead |
+| Clock across the hierarchy | skew and insertion reported | SS, `func`: 135.9 ps skew over 22,204 registers; top mean 398.0 ps, lanes' mean 367.0 ps | `make flat-timing`, full-run-2 | bc9aead |
 | Cluster scan shift | every chain shifts | 20 chains, 22,214 flops, pass; broken copies fail | `make scan-cluster` | bc9aead |
 | Cluster floorplan rules | pass | pass; 22.78% by the plan's metric (lanes count as macros) | `make cluster-final-checks` | bc9aead |
 | Four-state reset | no unknown control output | pass | `make reset-x` (CI) | bc9aead |
-| Lane size | about 26,000 cells | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |
-| Top size | about 12,000 cells | 28,842 | `cluster-synth` | 681c900 |
+| Lane size | planned 33,145 cells from trial synthesis (the requirements' estimate was about 26,000) | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |
+| Top size | planned 28,842 cells from trial synthesis (the requirements' estimate was about 12,000) | 28,842 | `cluster-synth` | 681c900 |
 
 The sizing choice and the counts for one, two and three slots are in
 [runs/sizing.rst](runs/sizing.rst). Every run is listed in
@@ -82,25 +97,29 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- One slew miss in the cluster (release 2): place5705/Y at 0.3212 ns against
-  0.32 ns at SS. The routed ECO's repair took the misses from 5 to 1; the
-  cluster's ECO has no slew margin, where the lane's has 10%. Listed in
-  `signoff/pending` with that fix, not yet run.
-- The cluster's static drop on VSS is 2.89% against 2.25% at the west
-  register files (releases 1 and 2). The register files alone make it: sign-off's
-  analysis gives each 8.97 mW (128x64) or 7.98 mW (64x64), since the locked
-  `power.macro_mw` of 4.0 and 3.0 mW is added to the 4.97 mW that the kit's
-  Liberty gives them, where the requirements give 4 and 3 mW for the drop;
-  each lane's power likewise holds 36.0 mW for its macros instead of 16.
-  Solved again from sign-off's own script with the requirements' figures, the
-  drop reads 1.24% (VSS) and 1.62% (VDD). The item stays open in
-  `signoff/pending` as a misstated limit, and the figure that counts is
-  sign-off's ([release-1](runs/release-1.rst)). The power figures in
-  `runs/signoff.csv` carry the same excess.
+- The second outline has not been routed or signed off. Its lane was placed
+  with +82 ps of setup slack (ideal clocks) at 41.3% by the plan's metric,
+  and its cluster floorplanned with the reservation; the final revision's
+  trial synthesis, which must confirm that its logic fits under 48% in this
+  outline, has not finished.
+- One slew miss in the cluster (full run 2): place5705/Y, a BUFx3 driving
+  bit 21 of the shared load bus to all four lanes, at 0.3212 ns against
+  0.32 ns at SS. The cluster's ECO had a 10% slew margin, but one miss
+  survived its first repair; the ECO now repairs what still misses at twice
+  the margin. Listed in `signoff/pending` until a run shows it.
+- The cluster's static drop on VSS was 2.89% against 2.25% at the west
+  register files (full runs 1 and 2), with the locked `power.macro_mw` of 4.0
+  and 3.0 mW added to the 4.97 mW that the kit's Liberty gives each register
+  file. The limits no longer give macro power, so the drop is now computed at
+  4.97 mW a register file, above the requirements' 4 and 3 mW, and is an
+  upper bound. Solved again from sign-off's own script with the requirements'
+  figures, it read 1.24% (VSS) and 1.62% (VDD)
+  ([full-run-1](runs/full-run-1.rst)). The item stays in `signoff/pending`
+  until `signoff` ir passes on the new outline.
 - The flow places every pin where the specification's tables put them
   (`flow/scripts/pins_from_table.tcl`) and compares the final layouts with
-  the tables (`flow/scripts/pin_check.tcl`); release 2's layouts pass that
-  check at both levels, and their placements equal release 1's.
+  the tables (`flow/scripts/pin_check.tcl`); full run 2's layouts pass that
+  check at both levels, and their placements equal full run 1's.
 - `lock` needs the project's work folder around the checkout: a clone
   elsewhere reads it as not applicable.
 - In one lane run a repair step in the tree or global-route stage changed the
@@ -108,10 +127,14 @@ The sizing choice and the counts for one, two and three slots are in
   simulation caught it ([runs/lane-route-1.rst](runs/lane-route-1.rst)). The
   rebuilds since passed at every stage, and the cause was not found.
 - Lane hold at FF is +8.0 ps, with little room for the 4 to 6 ps by which
-  flat timing can read a block's hold worse than the block alone.
-- The lane is 27% and the top more than twice over their planned cell counts,
-  and the locked planned sizes are twice the requirements' figures
-  (`signoff/pending`, [runs/sizing.rst](runs/sizing.rst)).
+  flat timing can read a block's hold worse than the block alone; the
+  specification now asks for at least 8 ps at the lane.
+- The flat clock skew across the hierarchy rose to 135.9 ps in full run 2
+  (123.2 ps in full run 1), with the lanes' mean insertion 31 ps under the
+  top's; the cause has not been traced.
+- The final revision (masked sum reductions) is specified in the interface
+  document; its RTL, bench, layout and sign-off configurations are not in
+  this commit.
 - Six mutants survive the bench with no port-visible test found so far; each
   is listed with its reason in `signoff/pending`.
 - The senders of the lane's store bus and of the shared load bus act on the
@@ -147,7 +170,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff` with
 the lock, design, bench, coverage and mutant checks at both levels, the lane
 through global placement with its constraint, macro, supply and floorplan
 checks, the lane's tree stage and its early views, `signoff run --early` at
-both levels, and the four-state reset simulation of the cluster RTL in Icarus
+both levels, the cluster's floorplan with its reserved M7 tracks and its
+abstract, which must leave exactly those tracks free on M7 and is shown
+failing on the flow's own abstract (`make cluster-abstract-check`), and the
+four-state reset simulation of the cluster RTL in Icarus
 (`make reset-x`), which must also fail on an RTL copy that loses a reset. A
 clean run with an empty HOME took 26 minutes on this machine while the flow
 ran beside it (commit bc9aead).
@@ -158,7 +184,11 @@ lane's views, runs `signoff` at both levels and then the project's own checks:
 run on a broken netlist that must fail), `make flat-timing` (the cluster with
 its four lanes flat in OpenSTA, every mode and corner, with skew and insertion
 delay across the hierarchy), `make reset-x` and `make final-checks`
-(floorplan rules, utilization and Vt mix on the final layouts). Every part
+(floorplan rules, utilization, Vt mix and pins on the final layouts, the
+cluster's abstract with its reserved M7 tracks free, and every M7 shape of the
+cluster's GDS outside those tracks, each check also shown failing on a bad
+input). The GDS check needs `PYTHON_EXE` to name a Python with the `klayout`
+module. Every part
 runs; the target fails at the end if any failed, and each part's exit status
 stays in `build/signoff/status`. With `make -j2 signoff` the cluster's
 synthesis and placement run beside the lane's routing, the lane's sign-off

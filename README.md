@@ -161,7 +161,7 @@ The sizing choice and the counts for one, two and three slots are in
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
 | `signoff/`, `designs/` | sign-off configuration of both levels |
-| `doc/` | specification, interface, design review, model checks |
+| `doc/` | specification, interface, integration notes, design review, model checks |
 | `runs/` | run records and pictures |
 
 ## Building and testing

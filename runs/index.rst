@@ -29,6 +29,8 @@ full-run-2 lane     signoff   +19.5      0         +8.0   0         0     13,472
 full-run-2 cluster  signoff   +18.3      0         +6.9   0         0     77,058 (die) :doc:`full-run-2` (one slew miss; VSS drop open)
 outline-2 lane      placed    +82.1      0         --     0         --    12,772 (die) :doc:`outline-2` (44% outline; GRT 0 overflow)
 outline-2 cluster   floorplan --         --        --     --        --    73,705 (die) :doc:`outline-2` (M7: 2,057 of 5,999 tracks)
+outline-2 lane      signoff   +23.8      0         +10.3  0         0     12,772 (die) :doc:`outline-2` (44.00%; only record failed)
+outline-2 cluster   global    +30.8      0         --     0         --    73,705 (die) :doc:`outline-2` (placed +91.7; no overflow)
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

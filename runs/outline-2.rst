@@ -70,11 +70,60 @@ The abstract check passes on the floorplan's abstract (``check_abstract: pass,
 121 reserved M7 bands free and the rest of M7 obstructed``) and fails on the
 flow's own abstract, which obstructs all of M7.
 
+Lane routed and signed off
+--------------------------
+
+The lane ran through the tree, routing, the ECO and sign-off in this session
+(the flow files of commit 40e79dc). Detailed routing ended with 0 violations,
+and the ECO found nothing to repair (``eco before: setup 23.8 ps, hold
+34.8 ps (slow)``, ``hold 10.3 ps (fast)``). The final checks read::
+
+  utilization: 44.00% (39122 cells, 4900.2 um2 over core 12261.2 um2 less macros 1123.6 um2)
+  check_floorplan: pass
+  vt_mix: LVT 27597, SLVT 9638 (25.9%), RVT 0
+  pins_from_table: pass, 403 pins stand as doc/pins_lane.rst gives them
+
+``signoff run signoff/lane.toml`` gave ``SIGNOFF FAIL lane: 29 passed;
+failed: record``, because the figures moved from those recorded for full
+run 2; every other check passed, the ``die_area_um2`` goal among them. The run
+was repeated with ``--record`` to renew ``runs/signoff.csv``.
+
+=========================== ================ ================
+Figure                      Full run 2       Outline 2
+=========================== ================ ================
+Die area (um2)              13,472           12,772
+Utilization, plan's metric  41.47%           44.00%
+Setup, SS                   +19.5 ps         +23.8 ps
+Hold, FF                    +8.0 ps          +10.3 ps
+Clock skew, SS              24.2 ps          24.3 ps
+Clock slew                  16.9 ps          17.2 ps
+Port skew, SS               9.0 ps           10.7 ps
+Drop VDD / VSS              0.256% / 0.297%  0.251% / 0.293%
+Power                       51.0 mW          35.0 mW
+SLVT share                  25.9%            25.9%
+=========================== ================ ================
+
+The power fell because the drop analysis no longer adds the limits' 4 mW to
+each register file's own 4.97 mW: the four macros now carry 20.0 mW.
+
+Cluster placed and routed globally
+----------------------------------
+
+The cluster was placed on the new floorplan with the lane's early views and
+taken through its tree and global route with the lane's final views. Placement
+read +91.7 ps of setup with ideal clocks (``u_seq`` stream index to stream
+index, against +92.4 ps on the first outline). Global route ended with no
+overflow on any layer, 411,198 um of wire against 416,557 um on the first
+outline, and +30.8 ps after its repair. M7 carries 649 of its 283,585
+resources (0.23%), so the reservation cost the cluster's own routing almost
+nothing. The strip's centre is at 80 to 100% of its capacity, as on the first
+outline, and nowhere over it (``runs/cluster_congestion.png``).
+
 Not done
 --------
 
-The lane was still in detailed routing when this record was written, and the
-cluster has not been placed or routed on the new outline, so no sign-off,
-drop, congestion map or utilization after routing exists for it yet. The
-final revision's trial synthesis, which decides whether the outline also
-holds its logic under 48%, had not finished.
+The cluster was not routed in detailed routing or signed off on the new
+outline, so its drop on the new mesh, the slew fix in the ECO and the routed
+M7 check are still to be measured. The final revision's trial synthesis,
+which decides whether this outline also holds its logic under 48%, had not
+finished.

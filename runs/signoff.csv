@@ -58,15 +58,15 @@ lane,bench_sparse_compare_use_window_start_ns,13444.8
 lane,bench_sparse_groups_per_cycle,4
 lane,bench_sparse_window_end_ns,8015.3
 lane,bench_sparse_window_start_ns,5348.9
-lane,cell_area_um2,4846
-lane,core_area_um2,12947
-lane,die_area_um2,13471.9
+lane,cell_area_um2,4845.17
+lane,core_area_um2,12261.2
+lane,die_area_um2,12772.1
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.007972
+lane,hold_slack_ns,0.010277
 lane,period_ns,1.111
-lane,power_mw,50.9553
-lane,setup_slack_ns,0.019543
+lane,power_mw,34.9713
+lane,setup_slack_ns,0.023781
 lane,synth_cells,37616
 lane,timed_endpoints,18790
-lane,wire_length_um,198298
+lane,wire_length_um,205169

@@ -15,17 +15,20 @@ control strip along the north edge, the load buffer and store queue macros
 hanging from it at the west, and the four lanes (83.16 x 162 um each,
 [routed lane](runs/lane_final.png)) in one row below.
 
-**Status: not signed off, and the current outline not yet routed.** The
-committed floorplan is the second outline, sized to the plan's 44% lane
-utilization: the lane at 81 x 157.68 um (12,772 um2 against the 12,800 um2
-goal) and the cluster at 383.94 x 191.97 um (73,705 um2 against 74,500), with
-the pins moved along their edges in order, the grids derived from the new
-widths, and a third of the cluster's M7 tracks reserved for the chip by
-routing obstructions ([outline-2](runs/outline-2.rst)). This commit's lane has
-been placed and its cluster floorplanned, and CI checks both; no `make
-signoff` has run on it yet. The layout figures in the table below come from
-full run 2 on the first outline (commit bc9aead), which this commit no longer
-builds.
+**Status: not signed off.** The committed floorplan is the second outline,
+sized to the plan's 44% lane utilization: the lane at 81 x 157.68 um
+(12,772 um2 against the 12,800 um2 goal) and the cluster at
+383.94 x 191.97 um (73,705 um2 against 74,500), with the pins moved along
+their edges in order, the grids derived from the new widths, and a third of
+the cluster's M7 tracks reserved for the chip by routing obstructions
+([outline-2](runs/outline-2.rst)). On this outline the lane is routed and
+signed off (`SIGNOFF PASS lane: 29 passed`, run with `--record` after a first
+run whose only failure was `record`, because the figures had moved), at
+44.00% by the plan's metric. The cluster is placed and routed globally with
+no overflow, but not routed in detail or signed off, and no `make signoff`
+has run from a clean checkout on this outline. Lane rows in the table below
+are from outline 2 (commit 1b3b57f); cluster rows come from full run 2 on the
+first outline (commit bc9aead), which this commit no longer builds.
 
 RTL was frozen at commit 6788ada; two changes
 followed, each with its reason from the first whole cluster sign-off
@@ -40,11 +43,11 @@ Full run 1 (commit e87b44e, [full-run-1](runs/full-run-1.rst)) repeated every
 figure of the runs before it in 2 h 28 min. Full run 2 (commit bc9aead,
 [full-run-2](runs/full-run-2.rst), 2 h 10 min), whose flow places every pin from
 the specification's tables and moves the lane's M5 straps clear of the
-register-file halos, gives the figures below:
+register-file halos, gave these figures on the first outline:
 
-- **The lane is signed off**: `SIGNOFF PASS lane: 28 passed`. Its static drop
-  is 0.256% (VDD) and 0.297% (VSS) against 0.75%.
-- The cluster is not: `SIGNOFF FAIL cluster: 28 passed; failed: electrical;
+- The lane: `SIGNOFF PASS lane: 28 passed`, with a static drop of 0.256%
+  (VDD) and 0.297% (VSS) against 0.75%.
+- The cluster: `SIGNOFF FAIL cluster: 28 passed; failed: electrical;
   open: ir`. One pin, place5705/Y, has a slew of 0.3212 ns against 0.32 at SS,
   left by the routed ECO; and the VSS drop reads 2.89% against 2.25% at the
   west register files, where the analysis gives each register file more than
@@ -54,7 +57,7 @@ register-file halos, gives the figures below:
 ## Targets
 
 Figures are full run 2's (commit bc9aead, first outline) unless the row says
-otherwise; the sizes come from the synthesis runs named. The Run column names
+otherwise (the lane's routed rows are outline 2's, commit 1b3b57f); the sizes come from the synthesis runs named. The Run column names
 the run or record.
 
 | Target | Required | Measured | Run | Commit |
@@ -65,21 +68,21 @@ the run or record.
 | Bench against the model | every run passes | bench items 15 of 15 (lane), 16 of 16 (cluster); lane netlist 24 of 24 in gatesim | `signoff` bench, gatesim, [lane-final-4](runs/lane-final-4.rst) | bc9aead |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 29/30, 20/20; lane 29/30, 16/20 | `signoff` mutants (CI) | bc9aead |
 | Line and branch coverage | 90% | lane 100% lines, 99.6% branches; cluster 99.3%, 99.1% | `signoff` coverage (CI) | bc9aead |
-| Lane setup, SS, routed | no negative slack | +19.5 ps | `signoff` lane, [full-run-2](runs/full-run-2.rst) | bc9aead |
-| Lane hold, FF, routed | no negative slack | +8.0 ps | `signoff` lane | bc9aead |
-| Lane clock | skew within 55 ps, slew at most 60 ps | 24.2 ps skew, 16.9 ps slew, 207 ps insertion at SS | `signoff` lane clocks | bc9aead |
-| Lane utilization, plan's metric | 44% | 41.47% routed on the first outline; the second outline is sized for 44% (41.3% placed, before the tree and repair) | `make lane-final-checks`; [outline-2](runs/outline-2.rst) | bc9aead; this commit |
-| Lane die area | at most 12,800 um2 | 12,772 um2 in this commit's floorplan, not yet signed off (13,472 in full run 2) | [outline-2](runs/outline-2.rst) | this commit |
+| Lane setup, SS, routed | no negative slack | +23.8 ps (+19.5 in full run 2) | `signoff` lane, [outline-2](runs/outline-2.rst) | 1b3b57f |
+| Lane hold, FF, routed | no negative slack | +10.3 ps | `signoff` lane | 1b3b57f |
+| Lane clock | skew within 55 ps, slew at most 60 ps | 24.3 ps skew, 17.2 ps slew, port skew 10.7 ps at SS | `signoff` lane clocks | 1b3b57f |
+| Lane utilization, plan's metric | 44% | 44.00% routed (41.47% on the first outline) | `make lane-final-checks`, [outline-2](runs/outline-2.rst) | 1b3b57f |
+| Lane die area | at most 12,800 um2 | 12,772 um2, goal passed | `signoff` lane goals | 1b3b57f |
 | Cluster die area | at most 74,500 um2 | 73,705 um2 in this commit's floorplan, not yet signed off (77,058 in full run 2) | [outline-2](runs/outline-2.rst) | this commit |
 | M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 full-height bands at the floorplan; the abstract leaves exactly them free (CI); not yet routed | `make cluster-abstract-check`, [outline-2](runs/outline-2.rst) | this commit |
-| SLVT share | at most 35% of cells | lane 25.9%; cluster top 12.5% | `vt_mix.tcl` | bc9aead |
-| Lane DRC, LVS, equivalence | clean | clean (LVS traces metal to pins; the kit has no deck) | `signoff` lane | bc9aead |
-| Lane static IR drop | 0.75% | 0.256% VDD, 0.297% VSS (0.759% VDD in full run 1, before the M5 straps moved) | `signoff` lane ir | bc9aead |
+| SLVT share | at most 35% of cells | lane 25.9% (outline 2); cluster top 12.5% (full run 2) | `vt_mix.tcl` | 1b3b57f; bc9aead |
+| Lane DRC, LVS, equivalence | clean | clean (LVS traces metal to pins; the kit has no deck); detailed route 0 violations | `signoff` lane | 1b3b57f |
+| Lane static IR drop | 0.75% | 0.251% VDD, 0.293% VSS, register files at their own 4.97 mW | `signoff` lane ir | 1b3b57f |
 | Lane scan shift | every chain shifts | 4 chains pass; an open scan input fails trace and shift | `make scan-lane` | bc9aead |
 | Cluster setup, SS, routed | no negative slack | +18.3 ps | `signoff` cluster, [full-run-2](runs/full-run-2.rst) | bc9aead |
 | Cluster hold, FF, routed | no negative slack | +6.9 ps; clock skew 79.4 ps, insertion 398 ps, slew 42.7 ps | `signoff` cluster, full-run-2 | bc9aead |
 | Cluster slew and capacitance | within Liberty's and the SDC's limits | 1 pin over: place5705/Y 0.3212 ns against 0.32 at SS: **missed** (0 in full run 1) | `signoff` cluster electrical, full-run-2 | bc9aead |
-| Cluster global route (R4) | no overflow in the north strip | 0 on every layer, 416,557 um; the strip's centre at 80 to 100% of capacity ([map](runs/cluster_congestion.png), drawn in cluster-final-3 and not redrawn since) | `make cluster-congestion`, [cluster-final-2](runs/cluster-final-2.rst) | bc9aead |
+| Cluster global route (R4) | no overflow in the north strip | 0 on every layer with the M7 reservation, 411,198 um; the strip's centre at 80 to 100% of capacity ([map](runs/cluster_congestion.png)); M7 0.23% used | `make cluster-congestion`, [outline-2](runs/outline-2.rst) | 1b3b57f |
 | Cluster detailed route | no router violation | 0 after six passes, and 0 after the ECO | full-run-2 | bc9aead |
 | Cluster DRC, LVS, equivalence | clean | DRC clean (11,921 violations in sign-off 1); LVS and equivalence pass | `signoff` cluster | bc9aead |
 | Cluster static IR drop at the bumps | 2.25% | VDD 2.04%; VSS 2.89% at the west register files: **missed**, with each register file at more than twice the requirements' power (1.24% and 1.62% at their figures, see below); not yet run with the limits' new macro power | `signoff` cluster ir, full-run-2 | bc9aead |
@@ -97,11 +100,10 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- The second outline has not been routed or signed off. Its lane was placed
-  with +82 ps of setup slack (ideal clocks) at 41.3% by the plan's metric,
-  and its cluster floorplanned with the reservation; the final revision's
-  trial synthesis, which must confirm that its logic fits under 48% in this
-  outline, has not finished.
+- The cluster has not been routed in detail or signed off on the second
+  outline, so its drop on the new mesh, the slew fix and the routed M7 check
+  are unmeasured. The final revision's trial synthesis, which must confirm
+  that its logic fits under 48% in this outline, has not finished.
 - One slew miss in the cluster (full run 2): place5705/Y, a BUFx3 driving
   bit 21 of the shared load bus to all four lanes, at 0.3212 ns against
   0.32 ns at SS. The cluster's ECO had a 10% slew margin, but one miss
@@ -133,8 +135,12 @@ The sizing choice and the counts for one, two and three slots are in
   (123.2 ps in full run 1), with the lanes' mean insertion 31 ps under the
   top's; the cause has not been traced.
 - The final revision (masked sum reductions) is specified in the interface
-  document; its RTL, bench, layout and sign-off configurations are not in
-  this commit.
+  document. Its RTL and bench changes stand as patches in `eco/final/`
+  (`rtl.patch`, `bench.patch`), and its five reduction runs and the base runs
+  pass against the patched RTL at both levels in a copy of the repository.
+  No make target applies them yet, and there is no sign-off configuration,
+  trial synthesis, layout, coverage or mutant run of the final revision. Sign-off's design check allows at most 12 bench
+  runs, so the reduction runs must be chained onto base runs (`+test=a,b`).
 - Six mutants survive the bench with no port-visible test found so far; each
   is listed with its reason in `signoff/pending`.
 - The senders of the lane's store bus and of the shared load bus act on the

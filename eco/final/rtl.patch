@@ -41,8 +41,18 @@ diff -ruN a/rtl/common/vlc_pkg.sv b/rtl/common/vlc_pkg.sv
    endfunction
 diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
 --- a/rtl/lane/vlc_lane.sv	2026-12-24 10:56:53.455312230 +0000
-+++ b/rtl/lane/vlc_lane.sv	2026-12-24 14:54:15.834605171 +0000
-@@ -52,6 +52,7 @@
++++ b/rtl/lane/vlc_lane.sv	2026-12-24 16:08:57.743527631 +0000
+@@ -3,7 +3,8 @@
+ // op_ready is raised only after the offered op's first group has been checked two cycles ahead.
+ // A scanner feeds the active elements of each group to the slots, and the crossbar writes results
+ // back by element index with ALU priority on each bank's write port. Loads and stores pass through
+-// their own small buffers beside this pipeline.
++// their own small buffers beside this pipeline. A reduction writes nothing: its elements accumulate
++// in the slots, which then fold their partial sums, and its done beat carries the lane sum.
+ module vlc_lane
+   import vlc_pkg::*;
+ (
+@@ -52,6 +53,7 @@
      logic scans;
      logic load;
      logic store;
@@ -50,7 +60,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
    } decode_t;
  
    // Group on its way from the read stage to the scanner or the store buffer
-@@ -74,6 +75,7 @@
+@@ -74,6 +76,7 @@
      logic                  group_end;
      logic                  last;
      logic                  compare;
@@ -58,7 +68,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
      logic [4:0]            vd;
      logic [2:0]            group;
      logic [3:0]            bits;
-@@ -85,6 +87,7 @@
+@@ -85,6 +88,7 @@
  
    typedef struct packed {
      logic [5:0]  code;
@@ -66,7 +76,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
      logic        sel;
      logic        sat;
      logic [31:0] scalar;
-@@ -94,11 +97,12 @@
+@@ -94,11 +98,12 @@
      decode_t d;
      d.load = code == OP_LOAD;
      d.store = code == OP_STORE;
@@ -81,7 +91,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
      return d;
    endfunction
  
-@@ -221,6 +225,7 @@
+@@ -221,6 +226,7 @@
    logic                         xb_clearing;
    logic [4:0]                   xb_vd;
    logic [2:0]                   xb_group;
@@ -89,7 +99,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
  
    // Issue stage registers
    logic        is_valid;
-@@ -331,7 +336,8 @@
+@@ -331,7 +337,8 @@
                   && (!cur.writes || head_bits == 4'd0 || !cur_vd_pending)
                   && (!cur.scans || busy <= (cur.conflict ? 3'd3 : 3'd2))
                   && (!cur.store || store_used <= 2'd2)
@@ -99,7 +109,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
  
    assign go = cur_active && (cur_part || check_ok);
    assign check_go = go && !cur_part;
-@@ -442,7 +448,13 @@
+@@ -442,7 +449,13 @@
    assign offered_vd_free = !offered_vd_pending || clearing(port_vd, 3'd0, clear_valid, write_rows)
                          || (xb_clearing && xb_vd == port_vd && xb_group == 3'd0);
  
@@ -113,7 +123,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
                     && (!offered.reads1 || offered_src1_free)
                     && (!offered.reads2 || offered_src2_free)
                     && (!offered.writes || ahead_bits[4 * offset +: 4] == 4'd0 || offered_vd_free)
-@@ -633,6 +645,7 @@
+@@ -633,6 +646,7 @@
      om_token.group_end <= group_end;
      om_token.last <= sc_group.last;
      om_token.compare <= is_compare(sc_group.code);
@@ -121,7 +131,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
      om_token.vd <= sc_group.vd;
      om_token.group <= sc_group.group;
      om_token.bits <= sc_group.bits;
-@@ -641,6 +654,7 @@
+@@ -641,6 +655,7 @@
      om_token.mreg <= sc_group.mreg;
      om_token.element <= pick;
      om_control.code <= sc_group.code;
@@ -129,7 +139,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
      om_control.sel <= sc_group.sel;
      om_control.sat <= sc_group.sat;
      om_control.scalar <= sc_group.scalar;
-@@ -651,27 +665,84 @@
+@@ -651,27 +666,87 @@
      end
    end
  
@@ -163,7 +173,10 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
    logic [3:0]             slot_flags [SLOTS];
 +  logic [SLOTS-1:0]       slot_sum_ready;
 +  logic [31:0]            slot_sum_value [SLOTS];
++  // Slot 0 ends the lane fold, so only its end is read
++  /* verilator lint_off UNUSEDSIGNAL */
 +  logic [SLOTS-1:0]       slot_fold_done;
++  /* verilator lint_on UNUSEDSIGNAL */
 +  logic [3:0]             slot_fold_flags [SLOTS];
 +  logic [3:0]             fold_flags;
 +
@@ -227,7 +240,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
    // Expansion crossbar
    logic         xb_valid;
    token_t       xb;
-@@ -706,8 +777,8 @@
+@@ -706,8 +781,8 @@
      end
    end
  
@@ -238,7 +251,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
    assign xb_vd = xb.vd;
    assign xb_group = xb.group;
  
-@@ -788,23 +859,41 @@
+@@ -788,23 +863,40 @@
      flag_bits <= flag_gather | xb_flags;
    end
  
@@ -282,7 +295,6 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
 +  logic [3:0][3:0] hold_tag;
 +  logic [3:0][3:0] hold_status;
 +  logic [3:0][5:0] hold_count;
-+  logic [31:0]     hold_sum;
 +  logic [3:0]      event_valid;
 +  logic [3:0][3:0] event_tag;
 +  logic [3:0][3:0] event_status;
@@ -296,7 +308,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
  
    always_comb begin
      hold_pick = '0;
-@@ -814,6 +903,8 @@
+@@ -814,6 +906,8 @@
        hold_pick[1] = 1'b1;
      end else if (hold_valid[2]) begin
        hold_pick[2] = 1'b1;
@@ -305,7 +317,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
      end
    end
  
-@@ -823,9 +914,9 @@
+@@ -823,9 +917,9 @@
        done_valid <= 1'b0;
      end else begin
        hold_valid <= event_valid | (hold_valid & ~hold_pick);
@@ -317,15 +329,12 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
        if (event_valid[i]) begin
          hold_tag[i] <= event_tag[i];
          hold_status[i] <= event_status[i];
-@@ -837,10 +928,14 @@
+@@ -837,10 +931,11 @@
          done_count <= hold_count[i];
        end
      end
-+    if (fold_done) begin
-+      hold_sum <= slot_result[0];
-+    end
 +    if (hold_valid != 4'd0) begin
-+      done_data <= hold_pick[3] ? hold_sum : 32'd0;
++      done_data <= hold_pick[3] ? slot_sum_value[0] : 32'd0;
 +    end
    end
  
@@ -334,19 +343,21 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
    // Scan chains are stitched by the flow
    assign scan_out = 4'd0;
  
-@@ -964,7 +1059,7 @@
+@@ -964,7 +1059,9 @@
    a_pending_clear_even: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !clear_idle_even);
    a_pending_clear_odd: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !clear_idle_odd);
    a_pending_set_cleared: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !set_while_clearing);
 -  a_done_overrun: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) (event_valid & hold_valid & ~hold_pick) == 3'd0);
++  // The lane sum waits in slot 0's first partial, which the next reduction's first element overwrites
++  a_lane_sum_kept: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(hold_valid[3] && operand_valid[0] && operand_control.reduce));
 +  a_done_overrun: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) (event_valid & hold_valid & ~hold_pick) == 4'd0);
    a_write_not_pending: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !write_not_pending);
  `endif
  
 diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 --- a/rtl/lane/vlc_slot_sum.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/lane/vlc_slot_sum.sv	2026-12-24 14:54:18.979566365 +0000
-@@ -0,0 +1,303 @@
++++ b/rtl/lane/vlc_slot_sum.sv	2026-12-24 16:05:59.024309616 +0000
+@@ -0,0 +1,327 @@
 +// Issue slot with the partial sums of a reduction. The n-th element that the slot takes in a
 +// reduction adds into partial n mod PARTIALS, which is exactly the adder's depth, so a dense stream
 +// accumulates at one element a cycle and the order never depends on stalls. Once the lane has retired
@@ -418,14 +429,14 @@ diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 +  logic [TURN_BITS-1:0] enter_turn;
 +  logic [TURN_BITS-1:0] retire_turn;
 +  logic                 lap;
-+  logic [PARTIALS-1:0]  recent;
++  logic [PARTIALS-2:0]  recent;
 +  logic [TURN_BITS-1:0] enter_turn_next;
 +  logic                 lap_next;
 +  logic [PARTIALS-1:0]  recent_next;
 +
 +  assign enter_turn_next = fold_clear ? '0 : enter_turn + TURN_BITS'(element_enter);
 +  assign lap_next = !fold_clear && (lap || (element_enter && enter_turn == TURN_BITS'(PARTIALS - 1)));
-+  assign recent_next = fold_clear ? '0 : {recent[PARTIALS-2:0], element_enter};
++  assign recent_next = fold_clear ? '0 : {recent, element_enter};
 +
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
@@ -438,7 +449,7 @@ diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 +      element_flight <= {element_flight[PARTIALS-2:0], element_enter};
 +      enter_turn <= enter_turn_next;
 +      lap <= lap_next;
-+      recent <= recent_next;
++      recent <= recent_next[PARTIALS-2:0];
 +      if (fold_clear) begin
 +        retire_turn <= '0;
 +      end else if (element_retire) begin
@@ -515,20 +526,19 @@ diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 +  assign sum_ready = step_done[2];
 +  assign fold_flags = fold_flags_held | (fold_retire ? slot_flags : 4'd0);
 +
-+  // Partial sums have no reset: every reduction reads its unused partials as the starting value
++  // Partial sums have no reset: every reduction reads its unused partials as the starting value.
++  // Steps 0, 2 and 3 leave their sums in partial 0, step 1 in partial 1.
 +  logic [31:0]         partial [PARTIALS];
 +  logic [PARTIALS-1:0] filled;
-+  logic [31:0]         fill_value [PARTIALS];
 +  logic [PARTIALS-1:0] partial_write;
 +
-+  // Steps 0 and 2 leave their sums in partial 0, step 1 in partial 1
 +  always_comb begin
 +    partial_write = '0;
 +    if (element_retire) begin
 +      partial_write[retire_turn] = 1'b1;
 +    end
-+    if (fold_retire && retire_step != 2'd3) begin
-+      partial_write[{1'b0, retire_step[0]}] = 1'b1;
++    if (fold_retire) begin
++      partial_write[{1'b0, retire_step == 2'd1}] = 1'b1;
 +    end
 +  end
 +
@@ -550,49 +560,75 @@ diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 +    end
 +  end
 +
-+  always_comb begin
-+    for (int p = 0; p < PARTIALS; p++) begin
-+      fill_value[p] = filled[p] ? partial[p] : start_value;
-+    end
-+  end
-+
 +  assign sum_value = partial[0];
 +
-+  // Operands held for the next entry. A reduction element on its first lap adds the starting value,
-+  // and a later one its partial, taken from the result leaving the slot when that result is the
-+  // partial's newest term. During the fold the held pair is the next step's.
-+  logic [31:0] fold_first;
-+  logic [31:0] held;
-+  logic        use_result;
++  // Source selects for the next entry, registered a cycle ahead. A reduction element on its first
++  // lap adds the starting value, a later one its partial, or the result leaving the slot when that
++  // result is the partial's newest term. A fold step reads the partials it names.
++  logic                first_zero;
++  logic                first_low;
++  logic                first_high;
++  logic                second_zero;
++  logic                second_result;
++  logic [PARTIALS-1:0] second_partial;
++  logic                second_other;
 +
 +  always_ff @(posedge clk) begin
 +    if (fold_active) begin
-+      case (step[1:0])
-+        2'd0: begin
-+          fold_first <= fill_value[0];
-+          held <= fill_value[1];
-+        end
-+        2'd1: begin
-+          fold_first <= fill_value[2];
-+          held <= fill_value[3];
-+        end
-+        2'd2: begin
-+          fold_first <= partial[0];
-+          held <= partial[1];
-+        end
-+        default: begin
-+          fold_first <= partial[0];
-+          held <= other_sum;
-+        end
-+      endcase
-+    end else if (!lap_next) begin
-+      held <= start_value;
-+    end else if (element_retire && retire_turn == enter_turn_next) begin
-+      held <= slot_result;
++      if (!loaded) begin
++        first_zero <= 1'b0;
++        first_low <= 1'b0;
++        first_high <= 1'b0;
++        second_zero <= 1'b0;
++        second_result <= 1'b0;
++        second_partial <= '0;
++        second_other <= 1'b0;
++        case (step[1:0])
++          2'd0: begin
++            first_low <= filled[0];
++            first_zero <= !filled[0];
++            second_partial[1] <= filled[1];
++            second_zero <= !filled[1];
++          end
++          2'd1: begin
++            first_high <= filled[2];
++            first_zero <= !filled[2];
++            second_partial[3] <= filled[3];
++            second_zero <= !filled[3];
++          end
++          2'd2: begin
++            first_low <= 1'b1;
++            second_partial[1] <= 1'b1;
++          end
++          default: begin
++            first_low <= 1'b1;
++            second_other <= 1'b1;
++          end
++        endcase
++      end
 +    end else begin
-+      held <= partial[enter_turn_next];
++      second_zero <= !lap_next;
++      second_result <= lap_next && recent_next == '1;
++      second_other <= 1'b0;
++      for (int p = 0; p < PARTIALS; p++) begin
++        second_partial[p] <= lap_next && recent_next != '1 && enter_turn_next == TURN_BITS'(p);
++      end
 +    end
-+    use_result <= lap_next && recent_next == '1;
++  end
++
++  logic [31:0] fold_first;
++  logic [31:0] second;
++
++  always_comb begin
++    fold_first = (first_zero ? start_value : 32'd0)
++               | (first_low ? partial[0] : 32'd0)
++               | (first_high ? partial[2] : 32'd0);
++    second = (second_zero ? start_value : 32'd0)
++           | (second_result ? slot_result : 32'd0)
++           | (second_other ? other_sum : 32'd0);
++    for (int p = 0; p < PARTIALS; p++) begin
++      second = second | (second_partial[p] ? partial[p] : 32'd0);
++    end
 +  end
 +
 +  // Slot inputs: the lane's operands, or a reduction or fold step with FMAS by 1.0 or ADD
@@ -611,7 +647,7 @@ diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 +  assign slot_sat = use_operand ? sat : reduce_sat;
 +  assign slot_scalar = use_operand ? scalar : FP_ONE;
 +  assign slot_src1 = operand_valid ? src1 : fold_first;
-+  assign slot_src2 = use_operand ? src2 : use_result ? slot_result : held;
++  assign slot_src2 = use_operand ? src2 : second;
 +
 +  vlc_slot u_slot (
 +    .clk       (clk),
@@ -644,7 +680,6 @@ diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 +  a_fold_no_elements: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(fold_active && element_enter));
 +  a_fold_start_drained: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(fold_start && element_flight[PARTIALS-2:0] != '0));
 +  a_fold_start_idle: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(fold_start && (fold_active || fold_flight != '0)));
-+  a_fold_no_bypass: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(fold_enter && use_result));
 +  a_clear_idle: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(fold_clear && (element_flight != '0 || fold_active && !fold_done)));
 +  a_retire_valid: assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !((element_retire || fold_retire) && !slot_valid_out));
 +`endif
@@ -1003,8 +1038,8 @@ diff -ruN a/rtl/top/vlc_sequencer.sv b/rtl/top/vlc_sequencer.sv
    end
 diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 --- a/rtl/top/vlc_sum_add.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/top/vlc_sum_add.sv	2026-12-24 14:58:13.414576544 +0000
-@@ -0,0 +1,246 @@
++++ b/rtl/top/vlc_sum_add.sv	2026-12-24 16:05:59.023691179 +0000
+@@ -0,0 +1,244 @@
 +// Two-operand FP32 and integer adder of the cluster fold, four cycles from operands to sum.
 +// The FP32 sum rounds and flags as the slots' FMA does for a * 1.0 + b, so subnormal operands
 +// read as zeros, a sum below the normal range flushes with UF and NX, and every NaN is the quiet
@@ -1070,19 +1105,18 @@ diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 +  // Larger magnitude first. A subnormal loses its hidden bit and so adds nothing.
 +  logic        a_larger;
 +  logic [31:0] larger;
-+  logic [31:0] smaller;
++  logic [30:0] smaller;
 +  logic [7:0]  exponent_gap;
 +  logic [4:0]  shift;
 +
 +  assign a_larger = a[30:0] >= b[30:0];
 +  assign larger = a_larger ? a : b;
-+  assign smaller = a_larger ? b : a;
++  assign smaller = a_larger ? b[30:0] : a[30:0];
 +  assign exponent_gap = larger[30:23] - smaller[30:23];
 +  assign shift = exponent_gap > 8'd31 ? 5'd31 : exponent_gap[4:0];
 +
 +  // Stage 1 registers
 +  logic        s1_valid;
-+  logic        s1_floating;
 +  logic        s1_special;
 +  logic [31:0] s1_bypass_value;
 +  logic [3:0]  s1_bypass_flags;
@@ -1099,7 +1133,6 @@ diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 +    end else begin
 +      s1_valid <= valid_in;
 +    end
-+    s1_floating <= floating;
 +    s1_special <= !floating || special;
 +    s1_bypass_value <= floating ? special_value : int_result;
 +    s1_bypass_flags <= floating ? {invalid, 3'b000} : {1'b0, int_overflow, 2'b00};
@@ -1155,9 +1188,9 @@ diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 +    s2_total <= total;
 +  end
 +
-+  // Stage 3: normalize so that the leading one stands at bit 26
++  // Stage 3: normalize so that the leading one stands just above the kept bits
 +  logic [4:0]  leading_zeros;
-+  logic [26:0] normalized;
++  logic [25:0] normalized;
 +  logic [9:0]  exponent;
 +
 +  always_comb begin
@@ -1171,10 +1204,10 @@ diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 +
 +  always_comb begin
 +    if (s2_total[27]) begin
-+      normalized = {s2_total[27:2], s2_total[1] || s2_total[0]};
++      normalized = {s2_total[26:2], s2_total[1] || s2_total[0]};
 +      exponent = {2'b00, s2_exponent} + 10'd1;
 +    end else begin
-+      normalized = s2_total[26:0] << leading_zeros;
++      normalized = 26'(s2_total[26:0] << leading_zeros);
 +      exponent = {2'b00, s2_exponent} - {5'b0, leading_zeros};
 +    end
 +  end
@@ -1186,7 +1219,7 @@ diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 +  logic [3:0]  s3_bypass_flags;
 +  logic        s3_sign;
 +  logic        s3_zero;
-+  logic [23:0] s3_mantissa;
++  logic [22:0] s3_fraction;
 +  logic        s3_guard;
 +  logic        s3_sticky;
 +  logic [9:0]  s3_exponent;
@@ -1202,7 +1235,7 @@ diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 +    s3_bypass_flags <= s2_bypass_flags;
 +    s3_sign <= s2_sign;
 +    s3_zero <= s2_total == '0;
-+    s3_mantissa <= normalized[26:3];
++    s3_fraction <= normalized[25:3];
 +    s3_guard <= normalized[2];
 +    s3_sticky <= normalized[1] || normalized[0];
 +    s3_exponent <= exponent;
@@ -1210,14 +1243,14 @@ diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 +
 +  // Stage 4: round to nearest even, flush and overflow
 +  logic        round_up;
-+  logic [24:0] rounded;
++  logic [23:0] rounded;
 +  logic [9:0]  exponent_final;
 +  logic [31:0] fp_result;
 +  logic [3:0]  fp_flags;
 +
-+  assign round_up = s3_guard && (s3_sticky || s3_mantissa[0]);
-+  assign rounded = {1'b0, s3_mantissa} + 25'(round_up);
-+  assign exponent_final = s3_exponent + 10'(rounded[24]);
++  assign round_up = s3_guard && (s3_sticky || s3_fraction[0]);
++  assign rounded = {1'b0, s3_fraction} + 24'(round_up);
++  assign exponent_final = s3_exponent + 10'(rounded[23]);
 +
 +  always_comb begin
 +    fp_result = {s3_sign, exponent_final[7:0], rounded[22:0]};

@@ -138,8 +138,13 @@ The sizing choice and the counts for one, two and three slots are in
   document. Its RTL and bench changes stand as patches in `eco/final/`
   (`rtl.patch`, `bench.patch`), and its five reduction runs and the base runs
   pass against the patched RTL at both levels in a copy of the repository.
-  No make target applies them yet, and there is no sign-off configuration,
-  trial synthesis, layout, coverage or mutant run of the final revision. Sign-off's design check allows at most 12 bench
+  Its trial synthesis (the flow's synthesis, counted as sign-off's size check
+  counts) gave the lane 35,486 logic cells and 4,848.6 um2 of standard cells
+  against the base's 33,146 and 4,547.5 (+6.6%), so the routed lane should
+  land near 46.9% in this outline against 48%, and the top 33,177 logic cells
+  against the size check's ceiling of 36,000. No make target applies the
+  patches yet, and there is no sign-off configuration, layout, coverage or
+  mutant run of the final revision. Sign-off's design check allows at most 12 bench
   runs, so the reduction runs must be chained onto base runs (`+test=a,b`).
 - Six mutants survive the bench with no port-visible test found so far; each
   is listed with its reason in `signoff/pending`.

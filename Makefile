@@ -9,7 +9,7 @@ RTL := $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci lint function mutants early model-unit reset-x signoff final-checks clean
+.PHONY: all ci lint function mutants early model-unit reset-x signoff clean
 
 all: lint
 
@@ -55,62 +55,113 @@ ci: reset-x
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
 	$(MAKE) early
 
-# Sign-off of both levels from the committed files: layouts to GDS, the lane's views, the
-# command at each level, then our own checks. Every part runs and leaves its exit status in
-# build/signoff/status; the target fails at the end if any part failed. With make -j2 the
-# lane's sign-off (SIGNOFF_LANE_JOBS) runs beside the cluster's back end, and our own checks
-# beside the cluster's sign-off. SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv.
+# Sign-off of both revisions at both levels from the committed files: layouts to GDS, the
+# lanes' views, the command at each level, then our own checks. Every part runs and leaves its
+# exit status in build/signoff/status; the target fails at the end if any part failed. With
+# make -j2 a lane's sign-off (SIGNOFF_LANE_JOBS) runs beside a cluster's back end, and our own
+# checks beside a cluster's sign-off. SIGNOFF_ARGS=--record writes the figures into
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LANE_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_PARTS := lane cluster own lane-final cluster-final own-final
 
-.PHONY: signoff-lane signoff-cluster signoff-own
-signoff-lane: lane-eco lane-views
+# (part, configuration, jobs)
+define signoff_part
 	mkdir -p $(SIGNOFF_STATUS)
-	rm -f $(SIGNOFF_STATUS)/lane
-	signoff run signoff/lane.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_LANE_JOBS) --out build/signoff/lane; \
-	  echo $$? > $(SIGNOFF_STATUS)/lane
+	rm -f $(SIGNOFF_STATUS)/$(1)
+	signoff run signoff/$(2).toml $(SIGNOFF_ARGS) -j $(3) --out build/signoff/$(2); \
+	  echo $$? > $(SIGNOFF_STATUS)/$(1)
+endef
+
+.PHONY: signoff-lane signoff-cluster signoff-own signoff-lane-final signoff-cluster-final signoff-own-final
+signoff-lane: lane-eco lane-views
+	$(call signoff_part,lane,lane,$(SIGNOFF_LANE_JOBS))
 
 # The cluster's check of its levels reads the lane's report, so it comes after the lane's.
 signoff-cluster: cluster-eco signoff-lane
-	mkdir -p $(SIGNOFF_STATUS)
-	rm -f $(SIGNOFF_STATUS)/cluster
-	signoff run signoff/cluster.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/cluster; \
-	  echo $$? > $(SIGNOFF_STATUS)/cluster
+	$(call signoff_part,cluster,cluster,$(SIGNOFF_JOBS))
+
+signoff-lane-final: final-tree lane-final-eco lane-final-views lane-eco
+	$(call signoff_part,lane-final,lane-final,$(SIGNOFF_LANE_JOBS))
+
+signoff-cluster-final: final-tree cluster-final-eco cluster-eco signoff-lane-final
+	$(call signoff_part,cluster-final,cluster-final,$(SIGNOFF_JOBS))
 
 signoff-own: lane-eco cluster-eco
 	mkdir -p $(SIGNOFF_STATUS)
 	rm -f $(SIGNOFF_STATUS)/own
-	$(MAKE) -k reset-x scan-shift flat-timing final-checks; echo $$? > $(SIGNOFF_STATUS)/own
+	$(MAKE) -k reset-x scan-shift flat-timing layout-checks; echo $$? > $(SIGNOFF_STATUS)/own
 
-signoff: signoff-lane signoff-cluster signoff-own
+signoff-own-final: lane-final-eco cluster-final-eco
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/own-final
+	$(MAKE) -k reset-x-final scan-shift-final flat-timing-final final-layout-checks; echo $$? > $(SIGNOFF_STATUS)/own-final
+
+signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	status=0; \
-	for part in lane cluster own; do \
+	for part in $(SIGNOFF_PARTS); do \
 	  code=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null); \
 	  echo "signoff: $$part exit status $${code:-missing}"; \
 	  [ "$$code" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
-# Utilization, Vt mix and the floorplan rules on the final layouts
-final-checks: lane-final-checks cluster-final-checks
+# Four-state reset simulation of the final revision's RTL
+.PHONY: reset-x-final
+reset-x-final: final-tree
+	sh build/final/tests/reset/run.sh
 
-.PHONY: lane-final-checks cluster-final-checks
+# Floorplan rules, Vt mix, pins and utilization on the final layouts. The lane's utilization
+# is the requirements' 44% in the base and at most 48% in the final revision; the check must
+# fail on bounds that the base misses.
+LANE_UTILIZATION_LIMITS := 43.5 44.5
+LANE_FINAL_UTILIZATION_LIMITS := 38 48
+
+# (ORFS command, database)
+define layout_checks
+	$(call flow_run,$(1),check_floorplan,$(2),,final)
+	$(call flow_run,$(1),vt_mix,$(2),,final)
+	$(call flow_run,$(1),pin_check,$(2),,final)
+endef
+
+.PHONY: layout-checks final-layout-checks lane-layout-checks cluster-layout-checks lane-final-layout-checks cluster-final-layout-checks
+layout-checks: lane-layout-checks cluster-layout-checks
+final-layout-checks: lane-final-layout-checks cluster-final-layout-checks
+
+lane-layout-checks: lane-eco
+	$(call layout_checks,$(LANE_ORFS),$(LANE_ECO_RESULTS)/6_final.odb)
+	$(call flow_run,$(LANE_ORFS),utilization,$(LANE_ECO_RESULTS)/6_final.odb,UTILIZATION_LIMITS='$(LANE_UTILIZATION_LIMITS)',final)
+	if $(call flow_run,$(LANE_ORFS),utilization,$(LANE_ECO_RESULTS)/6_final.odb,UTILIZATION_LIMITS='30 40',bad) \
+	  > $(LANE_WORK)/utilization_bad.log 2>&1; then echo "utilization passed bounds that the lane misses"; exit 1; fi
+	grep -q "utilization: FAIL" $(LANE_WORK)/utilization_bad.log
+
 CLUSTER_FINAL_VIEWS := build/flow/cluster/final_views
-lane-final-checks: lane-eco
-	$(call flow_run,$(LANE_ORFS),check_floorplan,$(LANE_ECO_RESULTS)/6_final.odb,,final)
-	$(call flow_run,$(LANE_ORFS),vt_mix,$(LANE_ECO_RESULTS)/6_final.odb,,final)
-	$(call flow_run,$(LANE_ORFS),pin_check,$(LANE_ECO_RESULTS)/6_final.odb,,final)
-
-cluster-final-checks: cluster-eco
-	$(call flow_run,$(CLUSTER_ORFS),check_floorplan,$(CLUSTER_ECO_RESULTS)/6_final.odb,,final)
-	$(call flow_run,$(CLUSTER_ORFS),vt_mix,$(CLUSTER_ECO_RESULTS)/6_final.odb,,final)
-	$(call flow_run,$(CLUSTER_ORFS),pin_check,$(CLUSTER_ECO_RESULTS)/6_final.odb,,final)
+cluster-layout-checks: cluster-eco
+	$(call layout_checks,$(CLUSTER_ORFS),$(CLUSTER_ECO_RESULTS)/6_final.odb)
 	mkdir -p $(CLUSTER_FINAL_VIEWS)
 	$(call cluster_abstract,$(CLUSTER_ECO_RESULTS)/6_final.odb,$(CLUSTER_FINAL_VIEWS),final)
 	$(call cluster_m7_check,$(CLUSTER_ECO_RESULTS)/6_final.gds,$(CLUSTER_FINAL_VIEWS))
 
+# The final revision also keeps the base's pins, macro places and grid (frame_check).
+lane-final-layout-checks: lane-final-eco
+	$(call layout_checks,$(LANE_FINAL_ORFS),$(LANE_FINAL_ECO_RESULTS)/6_final.odb)
+	$(call flow_run,$(LANE_FINAL_ORFS),utilization,$(LANE_FINAL_ECO_RESULTS)/6_final.odb,UTILIZATION_LIMITS='$(LANE_FINAL_UTILIZATION_LIMITS)',final)
+	$(call flow_run,$(LANE_FINAL_ORFS_FLOORPLAN),frame_check,$(LANE_FINAL_ECO_RESULTS)/6_final.odb,,final)
+	if $(call flow_run,$(LANE_FINAL_ORFS_FLOORPLAN),frame_check,$(LANE_FINAL_ECO_RESULTS)/6_final.odb,CHECK_CASE=$(FLOW_REPO)/tests/cases/frame_bad.tcl,bad) \
+	  > $(LANE_FINAL_WORK)/frame_check_bad.log 2>&1; then echo "frame_check passed a moved pin and a missing strap"; exit 1; fi
+	grep -q "frame_check: [0-9]* differences" $(LANE_FINAL_WORK)/frame_check_bad.log
+
+CLUSTER_FINAL_REV_VIEWS := build/flow/cluster-final/final_views
+cluster-final-layout-checks: cluster-final-eco
+	$(call layout_checks,$(CLUSTER_FINAL_ORFS),$(CLUSTER_FINAL_ECO_RESULTS)/6_final.odb)
+	$(call flow_run,$(CLUSTER_FINAL_ORFS_FLOORPLAN),frame_check,$(CLUSTER_FINAL_ECO_RESULTS)/6_final.odb,,final)
+	mkdir -p $(CLUSTER_FINAL_REV_VIEWS)
+	$(call cluster_abstract,$(CLUSTER_FINAL_ECO_RESULTS)/6_final.odb,$(CLUSTER_FINAL_REV_VIEWS),final)
+	$(call cluster_m7_check,$(CLUSTER_FINAL_ECO_RESULTS)/6_final.gds,$(CLUSTER_FINAL_REV_VIEWS))
+
 -include flow/flow.mk
+-include flow/final.mk
 -include model/murphi/model.mk
 -include tests/scan/scan.mk
 -include flow/flat_timing.mk

@@ -157,7 +157,7 @@ Changes after the first full pass
        band.
      - ``check_abstract.py`` in CI on the floorplan's abstract, shown
        failing on the flow's own abstract; again on the final layout
-       (``make final-checks``).
+       (``make layout-checks``).
    * - P2
      - The supply stacks through M7 sit on every M9 strap and on the
        strip's M5 pairs, which were not aligned with M9, so only about

@@ -109,14 +109,16 @@ $(eval $(call flow_back_end,LANE,lane,$(LANE_STAMPS),$(LANE_PLACE_HASH),,))
 # The early views come from the lane with its tree and let the cluster floorplan and place
 # while the lane routes. The cluster's tree and later stages read the views from the
 # routed lane, whose abstract must equal the early one.
+# (the variable, stamp name, stamp it waits for, folder, stage, variant, and the lane's ORFS
+# command and stamps folder)
 define lane_views
 $(1)_HASH := $$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/lane_views.tcl))
 
-$(LANE_STAMPS)/$(2)-$$($(1)_HASH): $(LANE_STAMPS)/$(3)
-	rm -f $(LANE_STAMPS)/$(2)-*
+$(8)/$(2)-$$($(1)_HASH): $(8)/$(3)
+	rm -f $(8)/$(2)-*
 	mkdir -p $(4)
 	for corner in slow fast typical; do \
-	  $(LANE_ORFS) run $(6) CORNERS=$$$$corner TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' LANE_VIEWS=1 VIEW_SOURCE=$(5) \
+	  $$($(7)) run $(6) CORNERS=$$$$corner TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' LANE_VIEWS=1 VIEW_SOURCE=$(5) \
 	    VIEW_DIR=$(4) RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/lane_views.tcl \
 	    RUN_LOG_NAME_STEM=$(2)_$$$$corner || exit 1; \
 	done
@@ -146,8 +148,8 @@ lane-eco: $(LANE_STAMPS)/eco-$(LANE_ECO_HASH)
 
 LANE_VIEWS := $(LANE_WORK)/views
 LANE_EARLY_VIEWS := $(LANE_WORK)/views_early
-$(eval $(call lane_views,LANE_EARLY_VIEWS,views_early,cts-$(LANE_CTS_HASH),$(LANE_EARLY_VIEWS),4_cts))
-$(eval $(call lane_views,LANE_VIEWS,views,eco-$(LANE_ECO_HASH),$(LANE_VIEWS),6_final,FLOW_VARIANT=eco))
+$(eval $(call lane_views,LANE_EARLY_VIEWS,views_early,cts-$(LANE_CTS_HASH),$(LANE_EARLY_VIEWS),4_cts,,LANE_ORFS,$(LANE_STAMPS)))
+$(eval $(call lane_views,LANE_VIEWS,views,eco-$(LANE_ECO_HASH),$(LANE_VIEWS),6_final,FLOW_VARIANT=eco,LANE_ORFS,$(LANE_STAMPS)))
 
 .PHONY: lane-views lane-early-views
 lane-early-views: $(LANE_STAMPS)/views_early-$(LANE_EARLY_VIEWS_HASH)
@@ -242,15 +244,15 @@ ci-lane-place: lane-global-place
 
 $(eval $(call flow_back_end,CLUSTER,cluster,$(CLUSTER_STAMPS),$(CLUSTER_PLACE_HASH),flow/scripts/cluster_route.tcl flow/scripts/pre_global_route.tcl,flow/scripts/post_cts_blocks.tcl,$(LANE_STAMPS)/views-$(LANE_VIEWS_HASH)))
 
-.PHONY: lane-cts lane-grt lane-route lane-final cluster-cts cluster-grt cluster-route cluster-final
+.PHONY: lane-cts lane-grt lane-route lane-finish cluster-cts cluster-grt cluster-route cluster-finish
 lane-cts: $(LANE_STAMPS)/cts-$(LANE_CTS_HASH)
 lane-grt: $(LANE_STAMPS)/grt-$(LANE_GRT_HASH)
 lane-route: $(LANE_STAMPS)/route-$(LANE_ROUTE_HASH)
-lane-final: $(LANE_STAMPS)/final-$(LANE_FINAL_HASH)
+lane-finish: $(LANE_STAMPS)/final-$(LANE_FINAL_HASH)
 cluster-cts: $(CLUSTER_STAMPS)/cts-$(CLUSTER_CTS_HASH)
 cluster-grt: $(CLUSTER_STAMPS)/grt-$(CLUSTER_GRT_HASH)
 cluster-route: $(CLUSTER_STAMPS)/route-$(CLUSTER_ROUTE_HASH)
-cluster-final: $(CLUSTER_STAMPS)/final-$(CLUSTER_FINAL_HASH)
+cluster-finish: $(CLUSTER_STAMPS)/final-$(CLUSTER_FINAL_HASH)
 
 # Timing ECO on the routed cluster, as a variant of its own (eco): the final report and the
 # GDS then run on its result, and sign-off reads that variant.

@@ -28,3 +28,15 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization: %.2f%% (%d cells, %.1f um2 over core %.1f um2 less macros %.1f um2)" \
   $utilization $cells $cell_area $core_area $macro_area]
+
+# Bounds in percent (UTILIZATION_LIMITS = min max)
+if {[info exists ::env(UTILIZATION_LIMITS)] && $::env(UTILIZATION_LIMITS) ne ""} {
+  lassign $::env(UTILIZATION_LIMITS) low high
+  if {![string is double -strict $low] || ![string is double -strict $high]} {
+    error "utilization: cannot read UTILIZATION_LIMITS '$::env(UTILIZATION_LIMITS)'"
+  }
+  if {$utilization < $low || $utilization > $high} {
+    error [format "utilization: FAIL %.2f%% outside %s to %s%%" $utilization $low $high]
+  }
+  puts [format "utilization: pass, %.2f%% within %s to %s%%" $utilization $low $high]
+}

@@ -49,7 +49,7 @@ case $SCAN_SIM in
   *) echo "SCAN_SIM must be verilator or icarus" >&2; exit 2 ;;
 esac
 
-work=build/scan/$level${fault:+-fault-$fault}
+work=${SCAN_DIR:-build/scan}/$level${fault:+-fault-$fault}
 [ $trace_only = 1 ] && work=$work-trace
 rm -rf "$work"
 mkdir -p "$work"

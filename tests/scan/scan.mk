@@ -7,7 +7,8 @@ SCAN_CLUSTER_NETLIST ?= build/flow/cluster/results/asap7/cluster/eco/6_final.odb
 # so Verilator runs that level from a random initial state.
 SCAN_LANE_SIM ?= icarus
 SCAN_CLUSTER_SIM ?= verilator
-SCAN_RUN = LANE_NETLIST=$(SCAN_LANE_NETLIST) CLUSTER_NETLIST=$(SCAN_CLUSTER_NETLIST) sh tests/scan/run.sh
+SCAN_DIR ?= build/scan
+SCAN_RUN = SCAN_DIR=$(SCAN_DIR) LANE_NETLIST=$(SCAN_LANE_NETLIST) CLUSTER_NETLIST=$(SCAN_CLUSTER_NETLIST) sh tests/scan/run.sh
 
 .PHONY: scan-shift scan-lane scan-cluster
 
@@ -15,24 +16,24 @@ SCAN_RUN = LANE_NETLIST=$(SCAN_LANE_NETLIST) CLUSTER_NETLIST=$(SCAN_CLUSTER_NETL
 # no synchronizer, so only the cluster is given one at the end of a chain.
 define scan_lane_steps
 	SCAN_SIM=$(SCAN_LANE_SIM) $(SCAN_RUN) lane
-	if SCAN_SIM=$(SCAN_LANE_SIM) $(SCAN_RUN) lane --fault cut > build/scan/lane-fault.log 2>&1; then \
+	if SCAN_SIM=$(SCAN_LANE_SIM) $(SCAN_RUN) lane --fault cut > $(SCAN_DIR)/lane-fault.log 2>&1; then \
 	  echo "scan-lane passed a netlist with an open scan input"; exit 1; fi
-	grep -q "^SCAN TRACE FAIL" build/scan/lane-fault.log
-	grep -q "^SCAN SHIFT FAIL" build/scan/lane-fault.log
-	echo "SCAN FAULT PASS lane: open scan input caught by trace and shift" | tee -a build/scan/lane/summary.log
+	grep -q "^SCAN TRACE FAIL" $(SCAN_DIR)/lane-fault.log
+	grep -q "^SCAN SHIFT FAIL" $(SCAN_DIR)/lane-fault.log
+	echo "SCAN FAULT PASS lane: open scan input caught by trace and shift" | tee -a $(SCAN_DIR)/lane/summary.log
 endef
 
 define scan_cluster_steps
 	SCAN_SIM=$(SCAN_CLUSTER_SIM) $(SCAN_RUN) cluster
-	if SCAN_SIM=$(SCAN_CLUSTER_SIM) $(SCAN_RUN) cluster --fault swap > build/scan/cluster-fault.log 2>&1; then \
+	if SCAN_SIM=$(SCAN_CLUSTER_SIM) $(SCAN_RUN) cluster --fault swap > $(SCAN_DIR)/cluster-fault.log 2>&1; then \
 	  echo "scan-cluster passed a netlist with swapped scan inputs"; exit 1; fi
-	grep -q "^SCAN TRACE FAIL" build/scan/cluster-fault.log
-	grep -q "^SCAN SHIFT FAIL" build/scan/cluster-fault.log
-	if $(SCAN_RUN) cluster --fault sync --trace-only > build/scan/cluster-sync.log 2>&1; then \
+	grep -q "^SCAN TRACE FAIL" $(SCAN_DIR)/cluster-fault.log
+	grep -q "^SCAN SHIFT FAIL" $(SCAN_DIR)/cluster-fault.log
+	if $(SCAN_RUN) cluster --fault sync --trace-only > $(SCAN_DIR)/cluster-sync.log 2>&1; then \
 	  echo "scan-cluster passed a chain that ends on a synchronizer"; exit 1; fi
-	grep -q "ends on the first stage of synchronizer" build/scan/cluster-sync.log
+	grep -q "ends on the first stage of synchronizer" $(SCAN_DIR)/cluster-sync.log
 	echo "SCAN FAULT PASS cluster: swapped scan inputs caught by trace and shift, synchronizer at a chain end by trace" \
-	  | tee -a build/scan/cluster/summary.log
+	  | tee -a $(SCAN_DIR)/cluster/summary.log
 endef
 
 scan-lane:
@@ -45,3 +46,10 @@ scan-cluster:
 scan-shift:
 	$(scan_lane_steps)
 	$(scan_cluster_steps)
+
+# The final revision's layouts, in a folder of their own
+.PHONY: scan-shift-final
+scan-shift-final:
+	$(MAKE) scan-shift SCAN_DIR=build/scan-final \
+	  SCAN_LANE_NETLIST=build/flow/lane-final/results/asap7/lane/eco/6_final.odb \
+	  SCAN_CLUSTER_NETLIST=build/flow/cluster-final/results/asap7/cluster/eco/6_final.odb

@@ -1,0 +1,3 @@
+# Macros of the final revision, copied from the base's floorplan
+set ::env(FRAME_PART) macros
+source [file join [file dirname [info script]] frame_from_base.tcl]

@@ -71,7 +71,7 @@ the run or record.
 | Lane setup, SS, routed | no negative slack | +23.8 ps (+19.5 in full run 2) | `signoff` lane, [outline-2](runs/outline-2.rst) | 1b3b57f |
 | Lane hold, FF, routed | no negative slack | +10.3 ps | `signoff` lane | 1b3b57f |
 | Lane clock | skew within 55 ps, slew at most 60 ps | 24.3 ps skew, 17.2 ps slew, port skew 10.7 ps at SS | `signoff` lane clocks | 1b3b57f |
-| Lane utilization, plan's metric | 44% | 44.00% routed (41.47% on the first outline) | `make lane-final-checks`, [outline-2](runs/outline-2.rst) | 1b3b57f |
+| Lane utilization, plan's metric | 44% | 44.00% routed (41.47% on the first outline) | `make lane-layout-checks`, [outline-2](runs/outline-2.rst) | 1b3b57f |
 | Lane die area | at most 12,800 um2 | 12,772 um2, goal passed | `signoff` lane goals | 1b3b57f |
 | Cluster die area | at most 74,500 um2 | 73,705 um2 in this commit's floorplan, not yet signed off (77,058 in full run 2) | [outline-2](runs/outline-2.rst) | this commit |
 | M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 full-height bands at the floorplan; the abstract leaves exactly them free (CI); not yet routed | `make cluster-abstract-check`, [outline-2](runs/outline-2.rst) | this commit |
@@ -89,7 +89,7 @@ the run or record.
 | Flat timing across the hierarchy | no negative slack | setup +18.3 ps at SS, hold +6.9 ps at FF (-4.3 ps in cluster-final-2) | `make flat-timing`, full-run-2 | bc9aead |
 | Clock across the hierarchy | skew and insertion reported | SS, `func`: 135.9 ps skew over 22,204 registers; top mean 398.0 ps, lanes' mean 367.0 ps | `make flat-timing`, full-run-2 | bc9aead |
 | Cluster scan shift | every chain shifts | 20 chains, 22,214 flops, pass; broken copies fail | `make scan-cluster` | bc9aead |
-| Cluster floorplan rules | pass | pass; 22.78% by the plan's metric (lanes count as macros) | `make cluster-final-checks` | bc9aead |
+| Cluster floorplan rules | pass | pass; 22.78% by the plan's metric (lanes count as macros) | `make cluster-layout-checks` | bc9aead |
 | Four-state reset | no unknown control output | pass | `make reset-x` (CI) | bc9aead |
 | Lane size | planned 33,145 cells from trial synthesis (the requirements' estimate was about 26,000) | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |
 | Top size | planned 28,842 cells from trial synthesis (the requirements' estimate was about 12,000) | 28,842 | `cluster-synth` | 681c900 |
@@ -206,8 +206,8 @@ synthesis and placement run beside the lane's routing, the lane's sign-off
 (`SIGNOFF_LANE_JOBS` jobs) beside the cluster's back end, and the own checks
 beside the cluster's sign-off. Stages rerun
 only when the content of their inputs changes. `make signoff SIGNOFF_ARGS=--record` also writes the figures into
-`runs/signoff.csv`. Other targets: `make lint`, `make lane-final-checks`, `make cluster-final-checks`, `make cluster-congestion`,
-`make lane-place`, `make lane-final`, `make cluster-final`, `make pin-tables`,
+`runs/signoff.csv`. Other targets: `make lint`, `make lane-layout-checks`, `make cluster-layout-checks`, `make cluster-congestion`,
+`make lane-place`, `make lane-finish`, `make cluster-finish`, `make pin-tables`,
 `make cluster-bumps`, `make model` (Murphi, outside CI), `make model-unit`.
 
 The project needs these installed tools: the `signoff` command (the

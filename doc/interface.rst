@@ -306,10 +306,13 @@ additions, and ``L(k)`` on ``done_data``. A lane with no active element
 reports ``z``. ``done_data`` is 0 for every other operation.
 
 A reduction waits at issue in a lane until the lane has finished folding the
-previous reduction, and the top keeps two lane sums for each lane, so it
-offers a lane a reduction only while fewer than two of that lane's earlier
-reductions wait for their completion words. Other operations are held only
-where they queue behind such a reduction.
+previous reduction. The top keeps one lane sum for each lane, so it offers a
+lane a reduction only once every earlier reduction of that lane has sent both
+completion words. Other operations are held only where they queue behind such
+a reduction. A second entry for each lane would let back-to-back reductions
+overlap, but its 128 flops and their multiplexers took the cluster's
+synthesized size over the limit of sign-off's size check (36,275 against
+36,000 cells, against 35,127 with one entry).
 
 A core reset loses a reduction in flight with its partial sums, like any
 other operation. When the core reset is asserted in the cycle of a first word,

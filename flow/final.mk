@@ -2,25 +2,40 @@
 #
 # The base's rtl, tb, model and tests are copied to build/final and patched there with
 # eco/final/rtl.patch and eco/final/bench.patch, so that the committed base stays as it is
-# and make still rebuilds it. The stamp is named by the hash of the patches and of every
-# file that they are applied to.
+# and make still rebuilds it. Each stamp is named by the hash of its patch and of every file
+# that it is applied to, and the layouts wait only for the RTL.
 
 FINAL_ROOT := build/final
-FINAL_SOURCES := $(sort $(shell find rtl tb model tests -type f 2>/dev/null))
-FINAL_TREE_HASH := $(call flow_text_hash,$(FINAL_SOURCES) $(call flow_hash,eco/final/rtl.patch eco/final/bench.patch $(FINAL_SOURCES)))
-FINAL_TREE := $(FINAL_ROOT)/tree-$(FINAL_TREE_HASH)
 
-$(FINAL_TREE): eco/final/rtl.patch eco/final/bench.patch
-	rm -rf $(FINAL_ROOT)/rtl $(FINAL_ROOT)/tb $(FINAL_ROOT)/model $(FINAL_ROOT)/tests $(FINAL_ROOT)/tree-*
+# RTL
+FINAL_RTL_SOURCES := $(sort $(shell find rtl -type f))
+FINAL_RTL_HASH := $(call flow_text_hash,$(FINAL_RTL_SOURCES) $(call flow_hash,eco/final/rtl.patch $(FINAL_RTL_SOURCES)))
+FINAL_RTL_TREE := $(FINAL_ROOT)/rtl-$(FINAL_RTL_HASH)
+
+$(FINAL_RTL_TREE):
+	rm -rf $(FINAL_ROOT)/rtl $(FINAL_ROOT)/rtl-*
 	mkdir -p $(FINAL_ROOT)
-	cp -r rtl tb model tests $(FINAL_ROOT)/
+	cp -r rtl $(FINAL_ROOT)/
 	patch -s -d $(FINAL_ROOT) -p1 --no-backup-if-mismatch < eco/final/rtl.patch
+	if find $(FINAL_ROOT)/rtl -name '*.rej' | grep .; then echo "final-tree: rejected hunks above"; exit 1; fi
+	touch $@
+
+# Bench, model and tests
+FINAL_BENCH_SOURCES := $(sort $(shell find tb model tests -type f))
+FINAL_BENCH_HASH := $(call flow_text_hash,$(FINAL_BENCH_SOURCES) $(call flow_hash,eco/final/bench.patch $(FINAL_BENCH_SOURCES)))
+FINAL_BENCH_TREE := $(FINAL_ROOT)/bench-$(FINAL_BENCH_HASH)
+
+$(FINAL_BENCH_TREE):
+	rm -rf $(FINAL_ROOT)/tb $(FINAL_ROOT)/model $(FINAL_ROOT)/tests $(FINAL_ROOT)/bench-*
+	mkdir -p $(FINAL_ROOT)
+	cp -r tb model tests $(FINAL_ROOT)/
 	patch -s -d $(FINAL_ROOT) -p1 --no-backup-if-mismatch < eco/final/bench.patch
-	if find $(FINAL_ROOT) -name '*.rej' | grep .; then echo "final-tree: rejected hunks above"; exit 1; fi
+	if find $(FINAL_ROOT)/tb $(FINAL_ROOT)/model $(FINAL_ROOT)/tests -name '*.rej' | grep .; then \
+	  echo "final-tree: rejected hunks above"; exit 1; fi
 	touch $@
 
 .PHONY: final-tree
-final-tree: $(FINAL_TREE)
+final-tree: $(FINAL_RTL_TREE) $(FINAL_BENCH_TREE)
 
 # Lane of the final revision
 # Outline, pins, macro places and grid come from the base lane's floorplan database
@@ -36,11 +51,11 @@ LANE_FINAL_ORFS_FLOORPLAN = $(call orfs,lane,$(LANE_FINAL_RTL),final.mk) WORK_HO
 LANE_FINAL_ORFS_BACK = $(call orfs,lane,$(LANE_FINAL_RTL),back_end.mk) WORK_HOME=$(LANE_FINAL_WORK) NUM_CORES=$(FLOW_BACK_CORES)
 LANE_FINAL_STAMPS := $(LANE_FINAL_WORK)/stamps
 
-LANE_FINAL_SYNTH_HASH := $(call flow_text_hash,$(FINAL_TREE_HASH) $(LANE_SYNTH_HASH))
+LANE_FINAL_SYNTH_HASH := $(call flow_text_hash,$(FINAL_RTL_HASH) $(LANE_SYNTH_HASH))
 LANE_FINAL_FLOORPLAN_HASH := $(call flow_text_hash,$(LANE_FINAL_SYNTH_HASH) $(LANE_FLOORPLAN_HASH) $(call flow_hash,flow/lane/final.mk $(FRAME_SCRIPTS)))
 LANE_FINAL_PLACE_HASH := $(call flow_text_hash,$(LANE_FINAL_FLOORPLAN_HASH) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
 
-$(LANE_FINAL_STAMPS)/synth-$(LANE_FINAL_SYNTH_HASH): $(FINAL_TREE)
+$(LANE_FINAL_STAMPS)/synth-$(LANE_FINAL_SYNTH_HASH): | $(FINAL_RTL_TREE)
 	mkdir -p $(LANE_FINAL_STAMPS)
 	rm -f $(LANE_FINAL_STAMPS)/*
 	$(LANE_FINAL_ORFS) clean_synth
@@ -80,7 +95,7 @@ LANE_FINAL_EARLY_VIEWS := $(LANE_FINAL_WORK)/views_early
 $(eval $(call lane_views,LANE_FINAL_EARLY_VIEWS,views_early,cts-$(LANE_FINAL_CTS_HASH),$(LANE_FINAL_EARLY_VIEWS),4_cts,,LANE_FINAL_ORFS,$(LANE_FINAL_STAMPS)))
 $(eval $(call lane_views,LANE_FINAL_VIEWS,views,eco-$(LANE_FINAL_ECO_HASH),$(LANE_FINAL_VIEWS),6_final,FLOW_VARIANT=eco,LANE_FINAL_ORFS,$(LANE_FINAL_STAMPS)))
 
-.PHONY: lane-final-synth lane-final-floorplan lane-final-place lane-final-cts lane-final-grt lane-final-route lane-final-eco lane-final-views
+.PHONY: lane-final-synth lane-final-floorplan lane-final-place lane-final-cts lane-final-grt lane-final-route lane-final-eco lane-final-early-views lane-final-views
 lane-final-synth: $(LANE_FINAL_STAMPS)/synth-$(LANE_FINAL_SYNTH_HASH)
 lane-final-floorplan: $(LANE_FINAL_STAMPS)/floorplan-$(LANE_FINAL_FLOORPLAN_HASH)
 lane-final-place: $(LANE_FINAL_STAMPS)/place-$(LANE_FINAL_PLACE_HASH)
@@ -88,6 +103,7 @@ lane-final-cts: $(LANE_FINAL_STAMPS)/cts-$(LANE_FINAL_CTS_HASH)
 lane-final-grt: $(LANE_FINAL_STAMPS)/grt-$(LANE_FINAL_GRT_HASH)
 lane-final-route: $(LANE_FINAL_STAMPS)/route-$(LANE_FINAL_ROUTE_HASH)
 lane-final-eco: $(LANE_FINAL_STAMPS)/eco-$(LANE_FINAL_ECO_HASH)
+lane-final-early-views: $(LANE_FINAL_STAMPS)/views_early-$(LANE_FINAL_EARLY_VIEWS_HASH)
 lane-final-views: $(LANE_FINAL_STAMPS)/views-$(LANE_FINAL_VIEWS_HASH)
 	diff $(LANE_FINAL_EARLY_VIEWS)/vlc_lane.lef $(LANE_FINAL_VIEWS)/vlc_lane.lef
 	diff $(LANE_VIEWS)/vlc_lane.lef $(LANE_FINAL_VIEWS)/vlc_lane.lef
@@ -105,11 +121,11 @@ CLUSTER_FINAL_ORFS_BACK = $(call orfs,cluster,$(CLUSTER_FINAL_RTL),back_end.mk) 
   LANE_VIEWS=$(LANE_FINAL_VIEWS) ADDITIONAL_GDS=$(LANE_FINAL_ECO_RESULTS)/6_final.gds NUM_CORES=$(CLUSTER_BACK_CORES)
 CLUSTER_FINAL_STAMPS := $(CLUSTER_FINAL_WORK)/stamps
 
-CLUSTER_FINAL_SYNTH_HASH := $(call flow_text_hash,$(FINAL_TREE_HASH) $(CLUSTER_SYNTH_HASH) $(LANE_FINAL_EARLY_VIEWS_HASH))
+CLUSTER_FINAL_SYNTH_HASH := $(call flow_text_hash,$(FINAL_RTL_HASH) $(CLUSTER_SYNTH_HASH) $(LANE_FINAL_EARLY_VIEWS_HASH))
 CLUSTER_FINAL_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_FINAL_SYNTH_HASH) $(CLUSTER_FLOORPLAN_HASH) $(call flow_hash,flow/cluster/final.mk $(FRAME_SCRIPTS)))
 CLUSTER_FINAL_PLACE_HASH := $(call flow_text_hash,$(CLUSTER_FINAL_FLOORPLAN_HASH) $(CLUSTER_BACK_CORES) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
 
-$(CLUSTER_FINAL_STAMPS)/synth-$(CLUSTER_FINAL_SYNTH_HASH): $(FINAL_TREE) $(LANE_FINAL_STAMPS)/views_early-$(LANE_FINAL_EARLY_VIEWS_HASH)
+$(CLUSTER_FINAL_STAMPS)/synth-$(CLUSTER_FINAL_SYNTH_HASH): $(LANE_FINAL_STAMPS)/views_early-$(LANE_FINAL_EARLY_VIEWS_HASH) | $(FINAL_RTL_TREE)
 	mkdir -p $(CLUSTER_FINAL_STAMPS)
 	rm -f $(CLUSTER_FINAL_STAMPS)/*
 	$(CLUSTER_FINAL_ORFS) clean_synth
@@ -153,3 +169,12 @@ cluster-final-cts: $(CLUSTER_FINAL_STAMPS)/cts-$(CLUSTER_FINAL_CTS_HASH)
 cluster-final-grt: $(CLUSTER_FINAL_STAMPS)/grt-$(CLUSTER_FINAL_GRT_HASH)
 cluster-final-route: $(CLUSTER_FINAL_STAMPS)/route-$(CLUSTER_FINAL_ROUTE_HASH)
 cluster-final-eco: $(CLUSTER_FINAL_STAMPS)/eco-$(CLUSTER_FINAL_ECO_HASH)
+
+.PHONY: lane-final-report cluster-final-report
+lane-final-report: lane-final-place
+	$(call flow_run,$(LANE_FINAL_ORFS),report_paths,$(LANE_FINAL_RESULTS)/3_place.odb,SIGNOFF_MODE=func)
+	$(call flow_run,$(LANE_FINAL_ORFS),layout_image,$(LANE_FINAL_RESULTS)/3_place.odb,IMAGE=$(FLOW_WORK)/lane_final_place.png)
+
+cluster-final-report: cluster-final-place
+	$(call flow_run,$(CLUSTER_FINAL_ORFS),report_paths,$(CLUSTER_FINAL_RESULTS)/3_place.odb,SIGNOFF_MODE=func)
+	$(call flow_run,$(CLUSTER_FINAL_ORFS),layout_image,$(CLUSTER_FINAL_RESULTS)/3_place.odb,IMAGE=$(FLOW_WORK)/cluster_final_place.png)

@@ -1,13 +1,13 @@
 diff -ruN a/rtl/common/vlc_pkg.sv b/rtl/common/vlc_pkg.sv
---- a/rtl/common/vlc_pkg.sv	2026-12-24 10:56:53.454689935 +0000
-+++ b/rtl/common/vlc_pkg.sv	2026-12-24 11:01:32.456650041 +0000
+--- a/rtl/common/vlc_pkg.sv	2026-12-24 18:17:30.259574442 +0000
++++ b/rtl/common/vlc_pkg.sv	2026-12-24 18:19:58.865202068 +0000
 @@ -10,6 +10,9 @@
    parameter int MREGS = 8;
    parameter int TAG_BITS = 4;
    parameter int QUEUE_DEPTH = 8;
 +  // Reductions: partial sums a slot, one for each adder stage, and lane sums held at the top
 +  parameter int PARTIALS = 4;
-+  parameter int LANE_SUMS = 2;
++  parameter int LANE_SUMS = 1;
    parameter int LANE_CHAINS = 4;
    parameter int TOP_CHAINS = 4;
    parameter int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
@@ -40,8 +40,8 @@ diff -ruN a/rtl/common/vlc_pkg.sv b/rtl/common/vlc_pkg.sv
      return code == OP_CMPEQ || code == OP_CMPLT || code == OP_CMPLTU;
    endfunction
 diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
---- a/rtl/lane/vlc_lane.sv	2026-12-24 10:56:53.455312230 +0000
-+++ b/rtl/lane/vlc_lane.sv	2026-12-24 16:08:57.743527631 +0000
+--- a/rtl/lane/vlc_lane.sv	2026-12-24 18:17:30.260426527 +0000
++++ b/rtl/lane/vlc_lane.sv	2026-12-24 18:17:30.275382001 +0000
 @@ -3,7 +3,8 @@
  // op_ready is raised only after the offered op's first group has been checked two cycles ahead.
  // A scanner feeds the active elements of each group to the slots, and the crossbar writes results
@@ -356,7 +356,7 @@ diff -ruN a/rtl/lane/vlc_lane.sv b/rtl/lane/vlc_lane.sv
  
 diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 --- a/rtl/lane/vlc_slot_sum.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/lane/vlc_slot_sum.sv	2026-12-24 16:05:59.024309616 +0000
++++ b/rtl/lane/vlc_slot_sum.sv	2026-12-24 18:17:30.275727147 +0000
 @@ -0,0 +1,327 @@
 +// Issue slot with the partial sums of a reduction. The n-th element that the slot takes in a
 +// reduction adds into partial n mod PARTIALS, which is exactly the adder's depth, so a dense stream
@@ -686,8 +686,8 @@ diff -ruN a/rtl/lane/vlc_slot_sum.sv b/rtl/lane/vlc_slot_sum.sv
 +
 +endmodule
 diff -ruN a/rtl/top/vlc_cluster.sv b/rtl/top/vlc_cluster.sv
---- a/rtl/top/vlc_cluster.sv	2026-12-24 10:56:53.456042266 +0000
-+++ b/rtl/top/vlc_cluster.sv	2026-12-24 14:58:36.484554278 +0000
+--- a/rtl/top/vlc_cluster.sv	2026-12-24 18:17:30.260950067 +0000
++++ b/rtl/top/vlc_cluster.sv	2026-12-24 18:17:30.275987364 +0000
 @@ -95,11 +95,7 @@
    logic [LANES-1:0][3:0] done_status;
    logic [LANES-1:0][5:0] done_count;
@@ -739,15 +739,15 @@ diff -ruN a/rtl/top/vlc_cluster.sv b/rtl/top/vlc_cluster.sv
  
    // Load reorder buffer and store queue
 diff -ruN a/rtl/top/vlc_completion.sv b/rtl/top/vlc_completion.sv
---- a/rtl/top/vlc_completion.sv	2026-12-24 10:56:53.456096538 +0000
-+++ b/rtl/top/vlc_completion.sv	2026-12-24 14:58:36.482979881 +0000
+--- a/rtl/top/vlc_completion.sv	2026-12-24 18:17:30.260996414 +0000
++++ b/rtl/top/vlc_completion.sv	2026-12-24 18:18:33.819005571 +0000
 @@ -2,7 +2,9 @@
  // A table indexed by operation number collects one done beat per lane, from the
  // lanes' done_ ports or from the mask unit. When every lane has reported the oldest
  // number, its word goes out on cmp_ with the lanes' counts added and flags ORed,
 -// and the number is freed in the next cycle.
 +// and the number is freed in the next cycle. A reduction at the head first folds the
-+// lane sums, which wait in two entries a lane, through one adder in lane order, and
++// lane sums, which wait in one entry a lane, through one adder in lane order, and
 +// then sends its word and the sum in consecutive cycles.
  module vlc_completion
    import vlc_pkg::*;
@@ -819,43 +819,21 @@ diff -ruN a/rtl/top/vlc_completion.sv b/rtl/top/vlc_completion.sv
        end
      end
  
-@@ -161,27 +173,155 @@
+@@ -161,27 +173,133 @@
      word[C_ID_LO +: 8] = row_id[head];
    end
  
-+  // Lane sums, two entries a lane in reduction order
-+  logic [LANES-1:0][1:0][31:0] lane_sum;
-+  logic [LANES-1:0]            sum_write;
-+  logic [LANES-1:0]            sum_read;
-+  logic [LANES-1:0][31:0]      head_sum;
-+  logic                        fold_finish;
++  // Lane sums, one entry a lane: the sequencer offers a lane no second reduction until
++  // the first has sent its completion words
++  logic [LANES-1:0][31:0] head_sum;
++  logic                   fold_finish;
 +
 +  for (genvar k = 0; k < LANES; k++) begin : g_sum
-+    logic push;
-+
-+    assign push = done_valid_q[k] && row_reduce[done_tag_q[k]];
-+
 +    always_ff @(posedge clk) begin
-+      if (!core_rst_n) begin
-+        sum_write[k] <= 1'b0;
-+        sum_read[k] <= 1'b0;
-+      end else begin
-+        if (push) begin
-+          sum_write[k] <= !sum_write[k];
-+        end
-+        if (fold_finish) begin
-+          sum_read[k] <= !sum_read[k];
-+        end
++      if (done_valid_q[k] && row_reduce[done_tag_q[k]]) begin
++        head_sum[k] <= done_data_q[k];
 +      end
 +    end
-+
-+    always_ff @(posedge clk) begin
-+      if (push) begin
-+        lane_sum[k][sum_write[k]] <= done_data_q[k];
-+      end
-+    end
-+
-+    assign head_sum[k] = lane_sum[k][sum_read[k]];
 +  end
 +
 +  // Cluster fold of the head reduction: ((L0 + L1) + L2) + L3
@@ -982,8 +960,8 @@ diff -ruN a/rtl/top/vlc_completion.sv b/rtl/top/vlc_completion.sv
  
  endmodule
 diff -ruN a/rtl/top/vlc_sequencer.sv b/rtl/top/vlc_sequencer.sv
---- a/rtl/top/vlc_sequencer.sv	2026-12-24 10:56:53.456309717 +0000
-+++ b/rtl/top/vlc_sequencer.sv	2026-12-24 14:58:36.483919009 +0000
+--- a/rtl/top/vlc_sequencer.sv	2026-12-24 18:17:30.261276709 +0000
++++ b/rtl/top/vlc_sequencer.sv	2026-12-24 18:17:30.276492860 +0000
 @@ -4,6 +4,8 @@
  // lanes can drift apart by up to the queue depth. An entry retires once every lane
  // has dispatched it and streamed its mask. Mask ops and illegal codes never go to
@@ -1038,7 +1016,7 @@ diff -ruN a/rtl/top/vlc_sequencer.sv b/rtl/top/vlc_sequencer.sv
    end
 diff -ruN a/rtl/top/vlc_sum_add.sv b/rtl/top/vlc_sum_add.sv
 --- a/rtl/top/vlc_sum_add.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/top/vlc_sum_add.sv	2026-12-24 16:05:59.023691179 +0000
++++ b/rtl/top/vlc_sum_add.sv	2026-12-24 18:17:30.276635006 +0000
 @@ -0,0 +1,244 @@
 +// Two-operand FP32 and integer adder of the cluster fold, four cycles from operands to sum.
 +// The FP32 sum rounds and flags as the slots' FMA does for a * 1.0 + b, so subnormal operands

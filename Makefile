@@ -162,6 +162,7 @@ cluster-final-layout-checks: cluster-final-eco
 
 -include flow/flow.mk
 -include flow/final.mk
+-include flow/handoff.mk
 -include model/murphi/model.mk
 -include tests/scan/scan.mk
 -include flow/flat_timing.mk

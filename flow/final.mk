@@ -158,8 +158,12 @@ $(CLUSTER_FINAL_STAMPS)/eco-$(CLUSTER_FINAL_ECO_HASH): $(CLUSTER_FINAL_STAMPS)/f
 	$(CLUSTER_FINAL_ORFS_ECO) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(CLUSTER_FINAL_RESULTS) ECO_EDGE_NETS=$(CLUSTER_FINAL_ECO_RESULTS)/edge_nets.txt
 	grep -q "^eco: .* nets to route" $(CLUSTER_FINAL_WORK)/logs/asap7/cluster/eco/6_0_eco.log
-	$(CLUSTER_FINAL_ORFS_ECO) do-6_report do-gds
+	cp $(CLUSTER_FINAL_ECO_RESULTS)/6_1_fill.odb $(CLUSTER_FINAL_ECO_RESULTS)/6_1_eco.odb
+	cp $(CLUSTER_FINAL_ECO_RESULTS)/6_1_fill.sdc $(CLUSTER_FINAL_ECO_RESULTS)/6_1_eco.sdc
 	touch $@
+
+CLUSTER_FINAL_ECO_DONE := $(CLUSTER_FINAL_STAMPS)/ecofix-$(call flow_text_hash,$(CLUSTER_FINAL_ECO_HASH) $(call flow_hash,flow/scripts/eco_route_fix.tcl))
+$(eval $(call eco_route_fix,$(CLUSTER_FINAL_STAMPS),$(CLUSTER_FINAL_STAMPS)/eco-$(CLUSTER_FINAL_ECO_HASH),$(CLUSTER_FINAL_ECO_HASH),CLUSTER_FINAL_ORFS_ECO,$(CLUSTER_FINAL_ECO_RESULTS),$(CLUSTER_FINAL_WORK)/reports/asap7/cluster/eco))
 
 .PHONY: cluster-final-synth cluster-final-floorplan cluster-final-place cluster-final-cts cluster-final-grt cluster-final-route cluster-final-eco
 cluster-final-synth: $(CLUSTER_FINAL_STAMPS)/synth-$(CLUSTER_FINAL_SYNTH_HASH)
@@ -168,7 +172,7 @@ cluster-final-place: $(CLUSTER_FINAL_STAMPS)/place-$(CLUSTER_FINAL_PLACE_HASH)
 cluster-final-cts: $(CLUSTER_FINAL_STAMPS)/cts-$(CLUSTER_FINAL_CTS_HASH)
 cluster-final-grt: $(CLUSTER_FINAL_STAMPS)/grt-$(CLUSTER_FINAL_GRT_HASH)
 cluster-final-route: $(CLUSTER_FINAL_STAMPS)/route-$(CLUSTER_FINAL_ROUTE_HASH)
-cluster-final-eco: $(CLUSTER_FINAL_STAMPS)/eco-$(CLUSTER_FINAL_ECO_HASH)
+cluster-final-eco: $(CLUSTER_FINAL_ECO_DONE)
 
 .PHONY: lane-final-report cluster-final-report
 lane-final-report: lane-final-place

@@ -269,11 +269,29 @@ $(CLUSTER_STAMPS)/eco-$(CLUSTER_ECO_HASH): $(CLUSTER_STAMPS)/final-$(CLUSTER_FIN
 	$(CLUSTER_ORFS_ECO) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(CLUSTER_RESULTS) ECO_EDGE_NETS=$(CLUSTER_ECO_RESULTS)/edge_nets.txt
 	grep -q "^eco: .* nets to route" $(CLUSTER_WORK)/logs/asap7/cluster/eco/6_0_eco.log
-	$(CLUSTER_ORFS_ECO) do-6_report do-gds
+	cp $(CLUSTER_ECO_RESULTS)/6_1_fill.odb $(CLUSTER_ECO_RESULTS)/6_1_eco.odb
+	cp $(CLUSTER_ECO_RESULTS)/6_1_fill.sdc $(CLUSTER_ECO_RESULTS)/6_1_eco.sdc
 	touch $@
 
+# Route repair of what the ECO's router left (eco_route_fix.tcl), then the final report and
+# GDS; it starts again from the ECO's own result each time.
+# (stamps, ECO stamp, its hash, ECO command, results, reports)
+define eco_route_fix
+$(1)/ecofix-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_route_fix.tcl)): $(2)
+	rm -f $(1)/ecofix-*
+	cp $(5)/6_1_eco.odb $(5)/6_1_fill.odb
+	cp $(5)/6_1_eco.sdc $(5)/6_1_fill.sdc
+	$$($(4)) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_route_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_route_fix \
+	  ECO_ROUTE_REPORT=$(6)/eco_route_drc.rpt
+	$$($(4)) do-6_report do-gds
+	touch $$@
+endef
+
+CLUSTER_ECO_DONE := $(CLUSTER_STAMPS)/ecofix-$(call flow_text_hash,$(CLUSTER_ECO_HASH) $(call flow_hash,flow/scripts/eco_route_fix.tcl))
+$(eval $(call eco_route_fix,$(CLUSTER_STAMPS),$(CLUSTER_STAMPS)/eco-$(CLUSTER_ECO_HASH),$(CLUSTER_ECO_HASH),CLUSTER_ORFS_ECO,$(CLUSTER_ECO_RESULTS),$(CLUSTER_WORK)/reports/asap7/cluster/eco))
+
 .PHONY: cluster-eco
-cluster-eco: $(CLUSTER_STAMPS)/eco-$(CLUSTER_ECO_HASH)
+cluster-eco: $(CLUSTER_ECO_DONE)
 
 # Feed points of the cluster's bumps for sign-off, from the floorplan's grid
 .PHONY: cluster-bumps

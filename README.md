@@ -194,7 +194,7 @@ lane's views, runs `signoff` at both levels and then the project's own checks:
 `make scan-shift` (trace and shift of every chain at both levels, each also
 run on a broken netlist that must fail), `make flat-timing` (the cluster with
 its four lanes flat in OpenSTA, every mode and corner, with skew and insertion
-delay across the hierarchy), `make reset-x` and `make final-checks`
+delay across the hierarchy), `make reset-x` and `make layout-checks`
 (floorplan rules, utilization, Vt mix and pins on the final layouts, the
 cluster's abstract with its reserved M7 tracks free, and every M7 shape of the
 cluster's GDS outside those tracks, each check also shown failing on a bad

@@ -39,7 +39,8 @@ final-tree: $(FINAL_RTL_TREE) $(FINAL_BENCH_TREE)
 
 # Lane of the final revision
 # Outline, pins, macro places and grid come from the base lane's floorplan database
-# (flow/scripts/frame_from_base.tcl); the rest of the flow is the base's.
+# (flow/scripts/frame_from_base.tcl); the rest of the flow is the base's. The copy makes the
+# supply terminals in another order, so the abstracts are compared pin by pin.
 LANE_FINAL_WORK := $(FLOW_WORK)/lane-final
 LANE_FINAL_RESULTS := $(LANE_FINAL_WORK)/results/asap7/lane/base
 LANE_FINAL_RTL := $(patsubst rtl/%,$(FINAL_ROOT)/rtl/%,$(RTL_COMMON)) \
@@ -106,7 +107,10 @@ lane-final-eco: $(LANE_FINAL_STAMPS)/eco-$(LANE_FINAL_ECO_HASH)
 lane-final-early-views: $(LANE_FINAL_STAMPS)/views_early-$(LANE_FINAL_EARLY_VIEWS_HASH)
 lane-final-views: $(LANE_FINAL_STAMPS)/views-$(LANE_FINAL_VIEWS_HASH)
 	diff $(LANE_FINAL_EARLY_VIEWS)/vlc_lane.lef $(LANE_FINAL_VIEWS)/vlc_lane.lef
-	diff $(LANE_VIEWS)/vlc_lane.lef $(LANE_FINAL_VIEWS)/vlc_lane.lef
+	python3 flow/scripts/lef_equal.py $(LANE_VIEWS)/vlc_lane.lef $(LANE_FINAL_VIEWS)/vlc_lane.lef
+	sed -E '0,/RECT  1.08 /s//RECT  1.09 /' $(LANE_FINAL_VIEWS)/vlc_lane.lef > $(LANE_FINAL_WORK)/vlc_lane_bad.lef
+	if python3 flow/scripts/lef_equal.py $(LANE_VIEWS)/vlc_lane.lef $(LANE_FINAL_WORK)/vlc_lane_bad.lef; then \
+	  echo "lef_equal passed an abstract with a moved shape"; exit 1; fi
 
 # Cluster of the final revision, with the final revision's lanes
 CLUSTER_FINAL_WORK := $(FLOW_WORK)/cluster-final

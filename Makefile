@@ -136,7 +136,7 @@ lane-layout-checks: lane-eco
 	  > $(LANE_WORK)/utilization_bad.log 2>&1; then echo "utilization passed bounds that the lane misses"; exit 1; fi
 	grep -q "utilization: FAIL" $(LANE_WORK)/utilization_bad.log
 
-CLUSTER_FINAL_VIEWS := build/flow/cluster/final_views
+CLUSTER_FINAL_VIEWS := $(CURDIR)/build/flow/cluster/final_views
 cluster-layout-checks: cluster-eco
 	$(call layout_checks,$(CLUSTER_ORFS),$(CLUSTER_ECO_RESULTS)/6_final.odb)
 	mkdir -p $(CLUSTER_FINAL_VIEWS)
@@ -152,7 +152,7 @@ lane-final-layout-checks: lane-final-eco
 	  > $(LANE_FINAL_WORK)/frame_check_bad.log 2>&1; then echo "frame_check passed a moved pin and a missing strap"; exit 1; fi
 	grep -q "frame_check: [0-9]* differences" $(LANE_FINAL_WORK)/frame_check_bad.log
 
-CLUSTER_FINAL_REV_VIEWS := build/flow/cluster-final/final_views
+CLUSTER_FINAL_REV_VIEWS := $(CURDIR)/build/flow/cluster-final/final_views
 cluster-final-layout-checks: cluster-final-eco
 	$(call layout_checks,$(CLUSTER_FINAL_ORFS),$(CLUSTER_FINAL_ECO_RESULTS)/6_final.odb)
 	$(call flow_run,$(CLUSTER_FINAL_ORFS_FLOORPLAN),frame_check,$(CLUSTER_FINAL_ECO_RESULTS)/6_final.odb,,final)

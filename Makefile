@@ -49,10 +49,17 @@ reset-x:
 	  echo "reset-x passed an RTL with a lost reset"; exit 1; fi
 	grep -q "^RESET X FAIL" build/reset_x/fault.log
 
+# Bench and design checks of the final revision, from its patched copy
+.PHONY: function-final
+function-final: final-tree
+	signoff run signoff/lane-final.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function-lane-final
+	signoff run signoff/cluster-final.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function-cluster-final
+
 # Continuous integration
 ci: reset-x
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-lane
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
+	$(MAKE) function-final reset-x-final
 	$(MAKE) early
 
 # Sign-off of both revisions at both levels from the committed files: layouts to GDS, the

@@ -170,6 +170,12 @@ Top       about 12,000             28,842
 Cluster   about 116,000            about 161,000
 ========= ======================== ==========================
 
+The final revision adds the reductions (runs/final-revision-1.rst). Sign-off
+counted 40,094 synthesized cells in the final lane against 37,616 in the base,
+and 35,127 at the top against 31,496, under the size check's ceiling of
+36,000. Keeping two lane sums for each lane at the top cost 1,148 cells more
+and went over that ceiling, so the top keeps one.
+
 ``SLOTS`` = 1 would bring the lane to 23,883 cells, nearer the estimate, but it
 would halve the two active elements a cycle that each lane must retire, so
 ``SLOTS`` stays at 2. The ``cells`` figure of the sign-off limits is a ceiling
@@ -185,13 +191,24 @@ Clocking, reset and test
 
 One ``clk`` tree at the top drives the four lane clock pins and the top's own
 registers, balanced against the lanes' internal insertion delay. Each lane has
-its own tree of about 240 ps at SS, and its Liberty view states it. At the top
+its own tree, 166 to 215 ps from its pin to its flops at SS on the second
+outline, and its Liberty view states both ends. At the top
 the lanes hang on a trunk buffer of their own, tapped near the root, with a
 buffer beside each lane pin and more buffers ahead of it (or ahead of the rest
 of the top's tree) until every lane's pin arrival plus its insertion delay is
 within 20 ps of the top's mean register arrival. The register files are taken
 off the tree while it is built and get a clock buffer each, fed from the net
 above the nearest leaf, so that they are clocked with the flops around them.
+The balancing target is the lane's latest flop (the view's maximum clock tree
+path), so the lanes' latest registers line up with the top's mean and their
+earliest stand about 50 ps ahead of it. Flat timing across the hierarchy then
+reads a skew of roughly the top's own spread plus the lane's (135.9 ps in full
+run 2, with the lanes' mean 31 ps before the top's). This spread is expected
+and is not a balancing error. Paths across a lane pin are budgeted with both
+trees included, the cluster's sign-off times them with the lanes' views, which
+carry the lane's clock tree delays, and flat timing checks them across the
+hierarchy.
+
 ``pclk`` has a small tree beside the APB logic. Clock gates are
 the kit's ``ICGx1`` behind a wrapper, with ``scan_en`` on their test enable,
 and every enable includes its domain's synchronous reset.

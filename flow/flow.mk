@@ -274,7 +274,8 @@ $(CLUSTER_STAMPS)/eco-$(CLUSTER_ECO_HASH): $(CLUSTER_STAMPS)/final-$(CLUSTER_FIN
 	touch $@
 
 # Route repair of what the ECO's router left (eco_route_fix.tcl), then the final report and
-# GDS; it starts again from the ECO's own result each time.
+# GDS; it starts again from the ECO's own result each time. A slew round (eco_slew.tcl)
+# follows on the repaired and extracted layout, with its own route repair.
 # (stamps, ECO stamp, its hash, ECO command, results, reports)
 define eco_route_fix
 $(1)/ecofix-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_route_fix.tcl)): $(2)
@@ -284,10 +285,24 @@ $(1)/ecofix-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_route
 	$$($(4)) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_route_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_route_fix \
 	  ECO_ROUTE_REPORT=$(6)/eco_route_drc.rpt
 	$$($(4)) do-6_report do-gds
+	cp $(5)/6_final.odb $(5)/6_fix.odb
+	cp $(5)/6_final.spef $(5)/6_fix.spef
+	touch $$@
+
+$(1)/ecoslew-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl)): $(1)/ecofix-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_route_fix.tcl))
+	rm -f $(1)/ecoslew-* $(6)/eco_slew_drc.rpt
+	$$($(4)) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
+	if [ -e $(6)/eco_slew_drc.rpt ]; then \
+	  $$($(4)) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_route_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_route_fix \
+	    ECO_ROUTE_REPORT=$(6)/eco_slew_drc.rpt && \
+	  $$($(4)) do-6_report do-gds; \
+	else \
+	  cp $(5)/6_fix.odb $(5)/6_final.odb && cp $(5)/6_fix.spef $(5)/6_final.spef; \
+	fi
 	touch $$@
 endef
 
-CLUSTER_ECO_DONE := $(CLUSTER_STAMPS)/ecofix-$(call flow_text_hash,$(CLUSTER_ECO_HASH) $(call flow_hash,flow/scripts/eco_route_fix.tcl))
+CLUSTER_ECO_DONE := $(CLUSTER_STAMPS)/ecoslew-$(call flow_text_hash,$(CLUSTER_ECO_HASH) $(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl))
 $(eval $(call eco_route_fix,$(CLUSTER_STAMPS),$(CLUSTER_STAMPS)/eco-$(CLUSTER_ECO_HASH),$(CLUSTER_ECO_HASH),CLUSTER_ORFS_ECO,$(CLUSTER_ECO_RESULTS),$(CLUSTER_WORK)/reports/asap7/cluster/eco))
 
 .PHONY: cluster-eco

@@ -8,27 +8,43 @@ FP32 or INT32 elements in four register-file macros and packs the active
 elements of each group into two issue slots, so an operation takes time in
 proportion to its active elements. The block repeats 128 times on the chip.
 
-![Routed cluster](runs/cluster_final.png)
+![Routed cluster](runs/cluster_outline2_routed.png)
 
-The routed cluster of full run 2 (392.58 x 196.29 um, the first outline): the
-control strip along the north edge, the load buffer and store queue macros
-hanging from it at the west, and the four lanes (83.16 x 162 um each,
-[routed lane](runs/lane_final.png)) in one row below.
+The routed cluster on the second outline (383.94 x 191.97 um): the control
+strip along the north edge, the load buffer and store queue macros in the
+west column, and the four lanes (81 x 157.68 um each,
+[final revision's routed lane](runs/lane_final_revision_routed.png)) in one
+row below, with the reserved M7 bands free over them.
 
-**Status: not signed off.** The committed floorplan is the second outline,
-sized to the plan's 44% lane utilization: the lane at 81 x 157.68 um
-(12,772 um2 against the 12,800 um2 goal) and the cluster at
-383.94 x 191.97 um (73,705 um2 against 74,500), with the pins moved along
-their edges in order, the grids derived from the new widths, and a third of
-the cluster's M7 tracks reserved for the chip by routing obstructions
-([outline-2](runs/outline-2.rst)). On this outline the lane is routed and
-signed off (`SIGNOFF PASS lane: 29 passed`, run with `--record` after a first
-run whose only failure was `record`, because the figures had moved), at
-44.00% by the plan's metric. The cluster is placed and routed globally with
-no overflow, but not routed in detail or signed off, and no `make signoff`
-has run from a clean checkout on this outline. Lane rows in the table below
-are from outline 2 (commit 1b3b57f); cluster rows come from full run 2 on the
-first outline (commit bc9aead), which this commit no longer builds.
+**Status: not signed off.** Both revisions are laid out in the second
+outline, sized to the plan's 44% lane utilization: the lane at
+81 x 157.68 um (12,772 um2 against the 12,800 um2 goal) and the cluster at
+383.94 x 191.97 um (73,705 um2 against 74,500), with a third of the
+cluster's M7 tracks reserved for the chip by routing obstructions
+([outline-2](runs/outline-2.rst)).
+
+- Base revision. The lane is routed at 44.00% by the plan's metric and
+  signed off (`SIGNOFF PASS lane: 30 passed`, this session's run on the
+  outline-2 lane). The cluster is routed in detail, through the ECO and a
+  route repair, and gives `SIGNOFF OPEN cluster: 28 passed; open: ir,
+  electrical` ([cluster-outline-2](runs/cluster-outline-2.rst)): the VSS
+  drop reads 2.2557% against 2.25%, and two load-bus drivers that the route
+  repair lengthened miss the slew limit, which the flow's new slew round is
+  meant to fix (see the open items). DRC, LVS, equivalence, gate simulation,
+  the M7 reservation and the die-area goals pass.
+- Final revision (masked sum reductions). Built by make from the patches in
+  `eco/final/`, in the base's outline, pins, macro places and grid, which
+  its floorplans copy from the base's databases. The final lane is routed at
+  47.12% (at most 48%) and passes every sign-off check (29 passed) except
+  `record`, which needs its first `--record` run; the final cluster is routed
+  in detail with no violation, and its ECO and sign-off have not run
+  ([final-revision-1](runs/final-revision-1.rst)).
+- No `make signoff` has run from a clean checkout on this outline, and
+  release 1.0 has not been made.
+
+The figures below come from this session's build of commits 40e79dc (base
+floorplan and flow) to the commit that carries this README; the stages were
+built step by step in one build folder, not by one clean `make signoff`.
 
 RTL was frozen at commit 6788ada; two changes
 followed, each with its reason from the first whole cluster sign-off
@@ -37,62 +53,60 @@ until a reset has been seen (its `gatesim` report, commit 1844da1), and each
 store-queue entry holds its own enables register (its `rtl` report, commit
 0026145).
 
-`make -j2 signoff` rebuilds both levels from a clean checkout into an empty
-build folder, runs `signoff` at both levels and the project's own checks.
-Full run 1 (commit e87b44e, [full-run-1](runs/full-run-1.rst)) repeated every
-figure of the runs before it in 2 h 28 min. Full run 2 (commit bc9aead,
-[full-run-2](runs/full-run-2.rst), 2 h 10 min), whose flow places every pin from
-the specification's tables and moves the lane's M5 straps clear of the
-register-file halos, gave these figures on the first outline:
-
-- The lane: `SIGNOFF PASS lane: 28 passed`, with a static drop of 0.256%
-  (VDD) and 0.297% (VSS) against 0.75%.
-- The cluster: `SIGNOFF FAIL cluster: 28 passed; failed: electrical;
-  open: ir`. One pin, place5705/Y, has a slew of 0.3212 ns against 0.32 at SS,
-  left by the routed ECO; and the VSS drop reads 2.89% against 2.25% at the
-  west register files, where the analysis gives each register file more than
-  twice the requirements' power (see below). Both are listed in
-  `signoff/pending`.
+`make -j2 signoff` rebuilds both revisions at both levels from a clean
+checkout into an empty build folder, runs `signoff` at each and the
+project's own checks. Full runs 1 and 2 (commits e87b44e and bc9aead,
+[full-run-1](runs/full-run-1.rst), [full-run-2](runs/full-run-2.rst)) did
+that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 
 ## Targets
 
-Figures are full run 2's (commit bc9aead, first outline) unless the row says
-otherwise (the lane's routed rows are outline 2's, commit 1b3b57f); the sizes come from the synthesis runs named. The Run column names
-the run or record.
+### Base revision
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Dense workload | at least 7.6 elements a cycle | 8.0 | `signoff` bench, lane and cluster | bc9aead |
-| Sparse workload | at least 3.8 groups a cycle | 4.0 | `signoff` bench | bc9aead |
-| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | `signoff` bench `chain` | bc9aead |
-| Bench against the model | every run passes | bench items 15 of 15 (lane), 16 of 16 (cluster); lane netlist 24 of 24 in gatesim | `signoff` bench, gatesim, [lane-final-4](runs/lane-final-4.rst) | bc9aead |
-| Mutants | 85% of 30, 70% of 20 in control | cluster 29/30, 20/20; lane 29/30, 16/20 | `signoff` mutants (CI) | bc9aead |
-| Line and branch coverage | 90% | lane 100% lines, 99.6% branches; cluster 99.3%, 99.1% | `signoff` coverage (CI) | bc9aead |
-| Lane setup, SS, routed | no negative slack | +23.8 ps (+19.5 in full run 2) | `signoff` lane, [outline-2](runs/outline-2.rst) | 1b3b57f |
-| Lane hold, FF, routed | no negative slack | +10.3 ps | `signoff` lane | 1b3b57f |
+| Dense workload | at least 7.6 elements a cycle | 8.0 | `signoff` bench, lane and cluster | 16ea8af |
+| Sparse workload | at least 3.8 groups a cycle | 4.0 | `signoff` bench | 16ea8af |
+| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | `signoff` bench `chain` | 16ea8af |
+| Bench against the model | every run passes | bench 15 of 15 (lane), 16 of 16 (cluster); gatesim 24 of 24 at the cluster | `signoff` lane and cluster, [cluster-outline-2](runs/cluster-outline-2.rst) | 16ea8af |
+| Mutants | 85% of 30, 70% of 20 in control | cluster and lane pass (survivors listed in `signoff/pending`) | `signoff` mutants | 16ea8af |
+| Line and branch coverage | 90% | lane 100% lines, 99.6% branches; cluster 99.3%, 99.1% | `signoff` coverage | bc9aead |
+| Lane setup, SS, routed | no negative slack | +23.8 ps | `signoff` lane, [outline-2](runs/outline-2.rst) | 1b3b57f |
+| Lane hold, FF, routed | at least 8 ps at the lane | +10.3 ps | `signoff` lane | 1b3b57f |
 | Lane clock | skew within 55 ps, slew at most 60 ps | 24.3 ps skew, 17.2 ps slew, port skew 10.7 ps at SS | `signoff` lane clocks | 1b3b57f |
-| Lane utilization, plan's metric | 44% | 44.00% routed (41.47% on the first outline) | `make lane-layout-checks`, [outline-2](runs/outline-2.rst) | 1b3b57f |
+| Lane utilization, plan's metric | 44% | 44.00% | `make lane-layout-checks` (bounds 43.5 to 44.5%) | 5355ec8 |
 | Lane die area | at most 12,800 um2 | 12,772 um2, goal passed | `signoff` lane goals | 1b3b57f |
-| Cluster die area | at most 74,500 um2 | 73,705 um2 in this commit's floorplan, not yet signed off (77,058 in full run 2) | [outline-2](runs/outline-2.rst) | this commit |
-| M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 full-height bands at the floorplan; the abstract leaves exactly them free (CI); not yet routed | `make cluster-abstract-check`, [outline-2](runs/outline-2.rst) | this commit |
-| SLVT share | at most 35% of cells | lane 25.9% (outline 2); cluster top 12.5% (full run 2) | `vt_mix.tcl` | 1b3b57f; bc9aead |
-| Lane DRC, LVS, equivalence | clean | clean (LVS traces metal to pins; the kit has no deck); detailed route 0 violations | `signoff` lane | 1b3b57f |
-| Lane static IR drop | 0.75% | 0.251% VDD, 0.293% VSS, register files at their own 4.97 mW | `signoff` lane ir | 1b3b57f |
-| Lane scan shift | every chain shifts | 4 chains pass; an open scan input fails trace and shift | `make scan-lane` | bc9aead |
-| Cluster setup, SS, routed | no negative slack | +18.3 ps | `signoff` cluster, [full-run-2](runs/full-run-2.rst) | bc9aead |
-| Cluster hold, FF, routed | no negative slack | +6.9 ps; clock skew 79.4 ps, insertion 398 ps, slew 42.7 ps | `signoff` cluster, full-run-2 | bc9aead |
-| Cluster slew and capacitance | within Liberty's and the SDC's limits | 1 pin over: place5705/Y 0.3212 ns against 0.32 at SS: **missed** (0 in full run 1) | `signoff` cluster electrical, full-run-2 | bc9aead |
-| Cluster global route (R4) | no overflow in the north strip | 0 on every layer with the M7 reservation, 411,198 um; the strip's centre at 80 to 100% of capacity ([map](runs/cluster_congestion.png)); M7 0.23% used | `make cluster-congestion`, [outline-2](runs/outline-2.rst) | 1b3b57f |
-| Cluster detailed route | no router violation | 0 after six passes, and 0 after the ECO | full-run-2 | bc9aead |
-| Cluster DRC, LVS, equivalence | clean | DRC clean (11,921 violations in sign-off 1); LVS and equivalence pass | `signoff` cluster | bc9aead |
-| Cluster static IR drop at the bumps | 2.25% | VDD 2.04%; VSS 2.89% at the west register files: **missed**, with each register file at more than twice the requirements' power (1.24% and 1.62% at their figures, see below); not yet run with the limits' new macro power | `signoff` cluster ir, full-run-2 | bc9aead |
-| Flat timing across the hierarchy | no negative slack | setup +18.3 ps at SS, hold +6.9 ps at FF (-4.3 ps in cluster-final-2) | `make flat-timing`, full-run-2 | bc9aead |
-| Clock across the hierarchy | skew and insertion reported | SS, `func`: 135.9 ps skew over 22,204 registers; top mean 398.0 ps, lanes' mean 367.0 ps | `make flat-timing`, full-run-2 | bc9aead |
-| Cluster scan shift | every chain shifts | 20 chains, 22,214 flops, pass; broken copies fail | `make scan-cluster` | bc9aead |
-| Cluster floorplan rules | pass | pass; 22.78% by the plan's metric (lanes count as macros) | `make cluster-layout-checks` | bc9aead |
-| Four-state reset | no unknown control output | pass | `make reset-x` (CI) | bc9aead |
-| Lane size | planned 33,145 cells from trial synthesis (the requirements' estimate was about 26,000) | 33,141 at `SLOTS` = 2 | `signoff` size | 6788ada |
-| Top size | planned 28,842 cells from trial synthesis (the requirements' estimate was about 12,000) | 28,842 | `cluster-synth` | 681c900 |
+| Lane static IR drop | 0.75% | 0.251% VDD, 0.293% VSS | `signoff` lane ir | 1b3b57f |
+| Cluster setup, SS, routed | no negative slack | +10.3 ps | `signoff` cluster, [cluster-outline-2](runs/cluster-outline-2.rst) | 16ea8af |
+| Cluster hold, FF, routed | no negative slack | +8.2 ps | `signoff` cluster | 16ea8af |
+| Cluster clock | within sign-off's clock limits | skew 82.6 ps over the top's registers, insertion 377.6 ps, slew 31.8 ps, port skew 49.9 ps | `signoff` cluster clocks | 16ea8af |
+| Cluster die area | at most 74,500 um2 | 73,705 um2, goal passed | `signoff` cluster goals | 16ea8af |
+| M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 bands; no M7 shape in them among 26,496 on the routed GDS; the abstract leaves exactly them free | `make cluster-layout-checks` | 16ea8af |
+| Cluster global route (R4) | no overflow in the north strip | 0 on every layer, 411,198 um ([map](runs/cluster_congestion.png)) | [outline-2](runs/outline-2.rst) | 1b3b57f |
+| Cluster detailed route | no router violation | 0 (49 min); the ECO's router left 489, the route repair 0 | [cluster-outline-2](runs/cluster-outline-2.rst) | 16ea8af |
+| Cluster DRC, LVS, equivalence | clean | pass (DRC on 156 of 780 windows, as sign-off draws them) | `signoff` cluster | 16ea8af |
+| Cluster slew and capacitance | within Liberty's and the SDC's limits | place5651/Y 0.3399 ns and place5603/Y 0.3219 ns against 0.32 at SS: **missed** | `signoff` cluster electrical | 16ea8af |
+| Cluster static IR drop at the bumps | 2.25% | VDD 2.17%; VSS 2.2557%: **missed** by 0.006 points, register files at their own 4.97 mW (above the requirements' 4 and 3 mW) | `signoff` cluster ir | 16ea8af |
+| SLVT share | at most 35% of cells | lane 25.9%, cluster top 12.8% | `vt_mix.tcl` | 16ea8af |
+| Flat timing across the hierarchy | no negative slack | not run on outline 2 (full run 2: setup +18.3 ps, hold +6.9 ps) | `make flat-timing` | bc9aead |
+| Scan shift | every chain shifts | not run on outline 2 (full run 2: lane 4 chains, cluster 20 chains pass; broken copies fail) | `make scan-shift` | bc9aead |
+| Four-state reset | no unknown control output | pass | `make reset-x` (CI) | 16ea8af |
+| Lane size | planned 33,145 cells (the requirements' estimate was about 26,000) | 37,616 synthesized, sign-off's count | `signoff` size | 16ea8af |
+| Top size | planned 28,842 cells (the requirements' estimate was about 12,000) | 31,496 synthesized, sign-off's count | `signoff` size | 16ea8af |
+
+### Final revision
+
+| Target | Required | Measured | Run | Commit |
+|---|---|---|---|---|
+| Reductions against the model | every run passes, FP32 bit for bit | bench 15 of 15 (lane), 16 of 16 (cluster), with five reduction runs chained onto base runs | `make function-final` (CI), `signoff` lane-final | this commit |
+| Unit tests in the final tree | pass | lane 470 ops, slot, top 22 of 22, topb, model 14,200 checks | `make -C build/final/tests/unit/...` | fa8caee |
+| Coverage and mutants | as for the base | lane 100% lines, 99.7% branches, mutants 29/30 and 16/20; cluster 99.4%, 99.3%, 28/30 and 19/20 (on the RTL with two lane sums) | `signoff` coverage, mutants | fa8caee |
+| Outline, pins, macro places, grid | equal to the base's | `frame_check` pass on the floorplan and the routed lane; `[frozen]` pins, pin order and outline pass at the lane | `make lane-final-layout-checks`, `signoff` lane-final | this commit |
+| Lane utilization, plan's metric | at most 48% | 47.12% | `make lane-final-layout-checks` | this commit |
+| Lane setup and hold | no negative slack, 8 ps hold at the lane | +24.7 ps SS, +8.7 ps FF | `signoff` lane-final | this commit |
+| Lane sign-off | SIGNOFF PASS | 29 passed; `record` failed, since the configuration had no row yet | `signoff` lane-final | this commit |
+| Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
+| Cluster layout | routed and signed off | global route +30.1 ps, no overflow; detailed route 0 violations; ECO and sign-off not run | [final-revision-1](runs/final-revision-1.rst) | this commit |
 
 The sizing choice and the counts for one, two and three slots are in
 [runs/sizing.rst](runs/sizing.rst). Every run is listed in
@@ -100,52 +114,42 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- The cluster has not been routed in detail or signed off on the second
-  outline, so its drop on the new mesh, the slew fix and the routed M7 check
-  are unmeasured. The final revision's trial synthesis, which must confirm
-  that its logic fits under 48% in this outline, has not finished.
-- One slew miss in the cluster (full run 2): place5705/Y, a BUFx3 driving
-  bit 21 of the shared load bus to all four lanes, at 0.3212 ns against
-  0.32 ns at SS. The cluster's ECO had a 10% slew margin, but one miss
-  survived its first repair; the ECO now repairs what still misses at twice
-  the margin. Listed in `signoff/pending` until a run shows it.
-- The cluster's static drop on VSS was 2.89% against 2.25% at the west
-  register files (full runs 1 and 2), with the locked `power.macro_mw` of 4.0
-  and 3.0 mW added to the 4.97 mW that the kit's Liberty gives each register
-  file. The limits no longer give macro power, so the drop is now computed at
-  4.97 mW a register file, above the requirements' 4 and 3 mW, and is an
-  upper bound. Solved again from sign-off's own script with the requirements'
-  figures, it read 1.24% (VSS) and 1.62% (VDD)
-  ([full-run-1](runs/full-run-1.rst)). The item stays in `signoff/pending`
-  until `signoff` ir passes on the new outline.
-- The flow places every pin where the specification's tables put them
-  (`flow/scripts/pins_from_table.tcl`) and compares the final layouts with
-  the tables (`flow/scripts/pin_check.tcl`); full run 2's layouts pass that
-  check at both levels, and their placements equal full run 1's.
+- The cluster's two slew misses come from the route repair that followed the
+  ECO. The flow now runs a slew round on the repaired, extracted layout
+  (`flow/scripts/eco_slew.tcl`); its result is in the run record if it
+  finished in this session, and the pending rows stay until a sign-off run
+  shows it.
+- The cluster's VSS drop misses by 0.006 points at the west register files
+  (2.89% on the first outline, 2.26% with the second outline's derived grid).
+  More straps over the west register-file column are the next attempt, which
+  needs the cluster laid out again. The drop is computed at the register
+  files' own 4.97 mW, above the requirements' figures, so it is an upper
+  bound.
+- The ECO's router stops converging on this outline (489 violations for 60
+  iterations, an hour); the route repair clears them in one round, but the
+  hour is spent in every build until the ECO's router is bounded.
+- The final cluster has not been through its ECO or sign-off, and no
+  hand-off views (`make handoff`) have been built from signed-off databases.
+- Flat timing and scan shift have not run on outline 2.
+- The final revision's coverage and mutant runs were made on the RTL with two
+  lane sums a lane; they have not run again on the RTL with one.
+- The copy of the base's grid creates the VDD terminal before VSS, so the
+  final lane's abstract lists the two supply pins in the other order.
 - `lock` needs the project's work folder around the checkout: a clone
   elsewhere reads it as not applicable.
 - In one lane run a repair step in the tree or global-route stage changed the
   function of three registers; sign-off's equivalence and gate-level
   simulation caught it ([runs/lane-route-1.rst](runs/lane-route-1.rst)). The
   rebuilds since passed at every stage, and the cause was not found.
-- Lane hold at FF is +8.0 ps, with little room for the 4 to 6 ps by which
-  flat timing can read a block's hold worse than the block alone; the
-  specification now asks for at least 8 ps at the lane.
-- The flat clock skew across the hierarchy rose to 135.9 ps in full run 2
-  (123.2 ps in full run 1), with the lanes' mean insertion 31 ps under the
-  top's; the cause has not been traced.
-- The final revision (masked sum reductions) is specified in the interface
-  document. Its RTL and bench changes stand as patches in `eco/final/`
-  (`rtl.patch`, `bench.patch`), and its five reduction runs and the base runs
-  pass against the patched RTL at both levels in a copy of the repository.
-  Its trial synthesis (the flow's synthesis, counted as sign-off's size check
-  counts) gave the lane 35,486 logic cells and 4,848.6 um2 of standard cells
-  against the base's 33,146 and 4,547.5 (+6.6%), so the routed lane should
-  land near 46.9% in this outline against 48%, and the top 33,177 logic cells
-  against the size check's ceiling of 36,000. No make target applies the
-  patches yet, and there is no sign-off configuration, layout, coverage or
-  mutant run of the final revision. Sign-off's design check allows at most 12 bench
-  runs, so the reduction runs must be chained onto base runs (`+test=a,b`).
+- The flat clock skew of full run 2 (135.9 ps, the lanes' mean 31 ps before
+  the top's) is the two trees' spreads added: the top balances each lane's
+  pin to the lane's latest flop, so its earliest flops run about 50 ps ahead
+  (specification, clocking). Flat timing has not run on outline 2 to show
+  the margin that this leaves across the lane pins.
+- The scanner's copied select registers are merged by synthesis. The lane's
+  worst paths at placement on outline 2, in both revisions, run into and
+  within the slots' FMA and not through the scanner's select fanout, so the
+  copies are not kept.
 - Six mutants survive the bench with no port-visible test found so far; each
   is listed with its reason in `signoff/pending`.
 - The senders of the lane's store bus and of the shared load bus act on the
@@ -157,8 +161,6 @@ The sizing choice and the counts for one, two and three slots are in
   holds this rate.
 - The RTL assertions are off until a reset has been seen, so they do not
   check the first cycles of a run from a random state.
-- The scanner's duplicated select registers are merged by synthesis, so the
-  fanout is left to the resizer's buffering.
 - The scan check cannot tell two chains of one clock swapped end for end, and
   simulates shift only, without delays.
 
@@ -185,12 +187,18 @@ both levels, the cluster's floorplan with its reserved M7 tracks and its
 abstract, which must leave exactly those tracks free on M7 and is shown
 failing on the flow's own abstract (`make cluster-abstract-check`), and the
 four-state reset simulation of the cluster RTL in Icarus
-(`make reset-x`), which must also fail on an RTL copy that loses a reset. A
-clean run with an empty HOME took 26 minutes on this machine while the flow
-ran beside it (commit bc9aead).
+(`make reset-x`), which must also fail on an RTL copy that loses a reset.
+For the final revision it builds the patched copy (`make final-tree`) and runs
+the design and bench checks at both levels (`make function-final`) and the
+four-state reset simulation of its RTL (`make reset-x-final`). A clean run
+with an empty HOME took 23 minutes on this machine before the final
+revision's checks were added (commit 66334d9).
 
-`make signoff` builds both levels from the committed files to GDS, writes the
-lane's views, runs `signoff` at both levels and then the project's own checks:
+`make signoff` builds both revisions at both levels from the committed files
+to GDS, writes the lanes' views, runs `signoff` at each (`lane`, `cluster`,
+`lane-final`, `cluster-final`) and then the project's own checks on each
+revision (the final revision's with the `-final` targets, which also compare
+its outline, pins, macro places and grid with the base's by `frame_check.tcl`):
 `make scan-shift` (trace and shift of every chain at both levels, each also
 run on a broken netlist that must fail), `make flat-timing` (the cluster with
 its four lanes flat in OpenSTA, every mode and corner, with skew and insertion
@@ -208,7 +216,15 @@ beside the cluster's sign-off. Stages rerun
 only when the content of their inputs changes. `make signoff SIGNOFF_ARGS=--record` also writes the figures into
 `runs/signoff.csv`. Other targets: `make lint`, `make lane-layout-checks`, `make cluster-layout-checks`, `make cluster-congestion`,
 `make lane-place`, `make lane-finish`, `make cluster-finish`, `make pin-tables`,
-`make cluster-bumps`, `make model` (Murphi, outside CI), `make model-unit`.
+`make cluster-bumps`, `make model` (Murphi, outside CI), `make model-unit`,
+and the stage targets of the final revision (`make lane-final-eco`,
+`make cluster-final-eco` and the others in `flow/final.mk`).
+
+`make handoff` builds the views for chip integration from the databases after
+the ECO, for both levels and both revisions, into `build/handoff/REVISION/LEVEL`
+(GDS, netlist, LEF abstract, Liberty at SS, TT and FF, sign-off's SPEF, the SDC
+of each mode, and a manifest). It starts neither the flow nor sign-off and
+fails when one of them has not run; the integration notes list the views.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform, Yosys with

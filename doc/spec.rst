@@ -202,9 +202,11 @@ above the nearest leaf, so that they are clocked with the flops around them.
 The balancing target is the lane's latest flop (the view's maximum clock tree
 path), so the lanes' latest registers line up with the top's mean and their
 earliest stand about 50 ps ahead of it. Flat timing across the hierarchy then
-reads a skew of roughly the top's own spread plus the lane's (135.9 ps in full
-run 2, with the lanes' mean 31 ps before the top's). This spread is expected
-and is not a balancing error. Paths across a lane pin are budgeted with both
+reads a skew of roughly the top's own spread plus the lane's. On the second
+outline it read 106.4 ps at SS over 22,204 registers (the top's own 106.4 ps,
+the lanes' 73.6 ps, their mean 19.5 ps before the top's), against 135.9 ps in
+full run 2. This spread is expected and is not a balancing error, and it cost
+no margin: flat setup was +13.0 ps at SS and flat hold +8.2 ps at FF. Paths across a lane pin are budgeted with both
 trees included, the cluster's sign-off times them with the lanes' views, which
 carry the lane's clock tree delays, and flat timing checks them across the
 hierarchy.

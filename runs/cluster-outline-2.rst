@@ -71,6 +71,38 @@ west register-file column would be the third, and it needs the cluster laid
 out again from its floorplan.
 
 The two slew misses are load-bus drivers whose nets the route repair
-lengthened after the ECO had sized them on estimated wires. A slew round on
-the repaired and extracted layout (``flow/scripts/eco_slew.tcl``) follows the
-route repair in the flow; its result is in the section below.
+lengthened after the ECO had sized them on estimated wires.
+
+Slew round
+----------
+
+``flow/scripts/eco_slew.tcl`` now follows the route repair. It reads the
+repaired layout with its own extraction, runs ``repair_design`` at twice the
+ECO's slew margin (32 cells resized, 13 buffers, 26 nets), moves only those
+cells and routes their 89 nets again. Its router converged
+(2,079, 449, ..., 0 violations), so the route repair that follows it had
+nothing to do. Sign-off's electrical check then passed (13 of 13 items, run
+with ``--only electrical`` after the two pending rows were removed; the full
+run below failed it only for those stale rows).
+
+=============================== ====================================================
+Figure                          After the slew round
+=============================== ====================================================
+Slew                            no pin over the limit, both modes
+Setup, SS                       +11.5 ps
+Hold, FF                        +8.2 ps
+Static drop                     VSS 2.2554% against 2.25%
+Flat timing                     setup +13.0 ps at SS, hold +8.2 ps at FF, every mode
+                                and corner (``make flat-timing``)
+Flat clock, SS                  106.4 ps skew over 22,204 registers, top mean
+                                378.1 ps, lanes' mean 358.6 ps
+Scan                            20 chains, 22,214 flops, longest 1,613, pass; the
+                                broken copies fail (``make scan-shift``)
+=============================== ====================================================
+
+The full sign-off run on this layout (``--record``) gave ``SIGNOFF FAIL
+cluster (not signed off): 28 passed; failed: electrical; open: ir``. Its
+electrical items all passed; the check failed only because the two pending
+slew rows no longer covered anything, and the rows were removed. Clock skew
+was 82.7 ps at the top's registers, insertion 378.1 ps, port skew 50.0 ps, wire
+347,327 um (378 um on M7).

@@ -48,9 +48,11 @@ Global route                   284,847 um, 0 overflow
 Detailed route                 0 violations; the ECO found nothing to repair
 Utilization, plan's metric     47.12% (5,248.5 um2), at most 48%
 SLVT share                     26.2%
-Sign-off                       29 passed, ``record`` failed as the configuration
-                               had no row yet: setup +24.7 ps SS, hold +8.7 ps
-                               FF, 36.0 mW, frozen pins, order and outline pass
+Sign-off                       ``SIGNOFF PASS lane-final: 29 passed`` with
+                               ``--record``, after a first run whose only failure
+                               was ``record`` (no row yet): setup +24.7 ps SS,
+                               hold +8.7 ps FF, 36.0 mW, frozen pins, order and
+                               outline pass
 ============================== ==================================================
 
 ``make lane-final-layout-checks`` passed: floorplan rules, Vt mix, pins,
@@ -61,6 +63,23 @@ creates VDD first, so the comparison (``lef_equal.py``) takes pins in any
 order and fails on one moved shape.
 
 .. image:: lane_final_revision_routed.png
+
+Coverage and mutants
+--------------------
+
+At the lane (sign-off's full run above) the survivors 17, 90, 98, 105 and 109
+are the base's 16, 90, 97, 102 and 106 under new numbers, none in the
+reduction logic. At the cluster the runs were made on the RTL with two lane
+sums a lane (99.43% lines, 99.34% branches, mutants 28/30 and 19/20). Its
+survivors are 19, the base's CMPLTU decode, and two new ones listed in
+``signoff/pending``: 4 changes ``cmp_data`` only while ``cmp_valid`` is low,
+which the interface leaves undefined, and 108 inverts the reset term of one
+store-queue clock gate's enable, which the bench's probe did not catch. Two
+more survivors of the first draw (the leading-zero count, and the fold's
+saturation sampled per operation number) were killed by new checks in the
+``corners`` and ``masks,reduce_int`` runs. On the RTL with one lane sum the
+cluster's coverage passed again and the mutants gave 28/30 and 19/20 with the
+same three survivors.
 
 Cluster
 -------

@@ -22,19 +22,19 @@ cluster,bench_sparse_compare_use_window_start_ns,13444.8
 cluster,bench_sparse_groups_per_cycle,4
 cluster,bench_sparse_window_end_ns,8015.3
 cluster,bench_sparse_window_start_ns,5348.9
-cluster,cell_area_um2,4631.95
+cluster,cell_area_um2,4635.45
 cluster,core_area_um2,72465.7
 cluster,die_area_um2,73705
 cluster,excepted_endpoints,4156
 cluster,exceptions,10
-cluster,hold_slack_ns,0.008158
+cluster,hold_slack_ns,0.008188
 cluster,max_delays_ns,5.661
 cluster,period_ns,1.111
 cluster,power_mw,168.052
-cluster,setup_slack_ns,0.010277
+cluster,setup_slack_ns,0.011545
 cluster,synth_cells,31496
 cluster,timed_endpoints,22380
-cluster,wire_length_um,347615
+cluster,wire_length_um,347327
 lane,bench_chained_groups_per_cycle,3.2
 lane,bench_chained_vd_groups_per_cycle,3.2
 lane,bench_chained_vd_window_end_ns,8057.5
@@ -70,3 +70,38 @@ lane,setup_slack_ns,0.023781
 lane,synth_cells,37616
 lane,timed_endpoints,18790
 lane,wire_length_um,205169
+lane-final,bench_chained_groups_per_cycle,3.2
+lane-final,bench_chained_vd_groups_per_cycle,3.2
+lane-final,bench_chained_vd_window_end_ns,8057.5
+lane-final,bench_chained_vd_window_start_ns,6946.5
+lane-final,bench_chained_vs2_groups_per_cycle,3.2
+lane-final,bench_chained_vs2_window_end_ns,6595.5
+lane-final,bench_chained_vs2_window_start_ns,5484.5
+lane-final,bench_chained_window_end_ns,4560.1
+lane-final,bench_chained_window_start_ns,2338.1
+lane-final,bench_compare_use_elements_per_cycle,6.184
+lane-final,bench_compare_use_window_end_ns,10988.3
+lane-final,bench_compare_use_window_start_ns,8766.3
+lane-final,bench_cycles,9338
+lane-final,bench_dense_elements_per_cycle,8
+lane-final,bench_dense_window_end_ns,4417.9
+lane-final,bench_dense_window_start_ns,1751.5
+lane-final,bench_load_drain_groups_per_cycle,0.97
+lane-final,bench_sparse_compare_use_groups_per_cycle,2.912
+lane-final,bench_sparse_compare_use_window_end_ns,14555.8
+lane-final,bench_sparse_compare_use_window_start_ns,13444.8
+lane-final,bench_sparse_groups_per_cycle,4
+lane-final,bench_sparse_window_end_ns,8015.3
+lane-final,bench_sparse_window_start_ns,5348.9
+lane-final,cell_area_um2,5193.45
+lane-final,core_area_um2,12261.2
+lane-final,die_area_um2,12772.1
+lane-final,excepted_endpoints,0
+lane-final,exceptions,2
+lane-final,hold_slack_ns,0.008713
+lane-final,period_ns,1.111
+lane-final,power_mw,35.9807
+lane-final,setup_slack_ns,0.02467
+lane-final,synth_cells,40094
+lane-final,timed_endpoints,20558
+lane-final,wire_length_um,219087

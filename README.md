@@ -25,19 +25,20 @@ cluster's M7 tracks reserved for the chip by routing obstructions
 
 - Base revision. The lane is routed at 44.00% by the plan's metric and
   signed off (`SIGNOFF PASS lane: 30 passed`, this session's run on the
-  outline-2 lane). The cluster is routed in detail, through the ECO and a
-  route repair, and gives `SIGNOFF OPEN cluster: 28 passed; open: ir,
-  electrical` ([cluster-outline-2](runs/cluster-outline-2.rst)): the VSS
-  drop reads 2.2557% against 2.25%, and two load-bus drivers that the route
-  repair lengthened miss the slew limit, which the flow's new slew round is
-  meant to fix (see the open items). DRC, LVS, equivalence, gate simulation,
+  outline-2 lane). The cluster is routed in detail, through the ECO, a route
+  repair and a slew round ([cluster-outline-2](runs/cluster-outline-2.rst)).
+  Its last full sign-off gave `SIGNOFF FAIL cluster: 28 passed; failed:
+  electrical; open: ir`, where electrical failed only on the two pending slew
+  rows that the slew round had made stale; with the rows removed,
+  `--only electrical` passes (13 of 13). The one miss is the VSS drop, 2.2554%
+  against 2.25%. DRC, LVS, equivalence, gate simulation, flat timing, scan,
   the M7 reservation and the die-area goals pass.
 - Final revision (masked sum reductions). Built by make from the patches in
   `eco/final/`, in the base's outline, pins, macro places and grid, which
   its floorplans copy from the base's databases. The final lane is routed at
-  47.12% (at most 48%) and passes every sign-off check (29 passed) except
-  `record`, which needs its first `--record` run; the final cluster is routed
-  in detail with no violation, and its ECO and sign-off have not run
+  47.12% (at most 48%) and signed off (`SIGNOFF PASS lane-final: 29
+  passed`, with `--record`); the final cluster is routed in detail with no
+  violation, and its ECO and sign-off have not run
   ([final-revision-1](runs/final-revision-1.rst)).
 - No `make signoff` has run from a clean checkout on this outline, and
   release 1.0 has not been made.
@@ -65,11 +66,11 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Dense workload | at least 7.6 elements a cycle | 8.0 | `signoff` bench, lane and cluster | 16ea8af |
-| Sparse workload | at least 3.8 groups a cycle | 4.0 | `signoff` bench | 16ea8af |
-| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | `signoff` bench `chain` | 16ea8af |
-| Bench against the model | every run passes | bench 15 of 15 (lane), 16 of 16 (cluster); gatesim 24 of 24 at the cluster | `signoff` lane and cluster, [cluster-outline-2](runs/cluster-outline-2.rst) | 16ea8af |
-| Mutants | 85% of 30, 70% of 20 in control | cluster and lane pass (survivors listed in `signoff/pending`) | `signoff` mutants | 16ea8af |
+| Dense workload | at least 7.6 elements a cycle | 8.0 | `signoff` bench, lane and cluster | b67acb0 |
+| Sparse workload | at least 3.8 groups a cycle | 4.0 | `signoff` bench | b67acb0 |
+| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | `signoff` bench `chain` | b67acb0 |
+| Bench against the model | every run passes | bench 15 of 15 (lane), 16 of 16 (cluster); gatesim 24 of 24 at the cluster | `signoff` lane and cluster, [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
+| Mutants | 85% of 30, 70% of 20 in control | cluster and lane pass (survivors listed in `signoff/pending`) | `signoff` mutants | b67acb0 |
 | Line and branch coverage | 90% | lane 100% lines, 99.6% branches; cluster 99.3%, 99.1% | `signoff` coverage | bc9aead |
 | Lane setup, SS, routed | no negative slack | +23.8 ps | `signoff` lane, [outline-2](runs/outline-2.rst) | 1b3b57f |
 | Lane hold, FF, routed | at least 8 ps at the lane | +10.3 ps | `signoff` lane | 1b3b57f |
@@ -77,20 +78,21 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Lane utilization, plan's metric | 44% | 44.00% | `make lane-layout-checks` (bounds 43.5 to 44.5%) | 5355ec8 |
 | Lane die area | at most 12,800 um2 | 12,772 um2, goal passed | `signoff` lane goals | 1b3b57f |
 | Lane static IR drop | 0.75% | 0.251% VDD, 0.293% VSS | `signoff` lane ir | 1b3b57f |
-| Cluster setup, SS, routed | no negative slack | +10.3 ps | `signoff` cluster, [cluster-outline-2](runs/cluster-outline-2.rst) | 16ea8af |
-| Cluster hold, FF, routed | no negative slack | +8.2 ps | `signoff` cluster | 16ea8af |
-| Cluster clock | within sign-off's clock limits | skew 82.6 ps over the top's registers, insertion 377.6 ps, slew 31.8 ps, port skew 49.9 ps | `signoff` cluster clocks | 16ea8af |
-| Cluster die area | at most 74,500 um2 | 73,705 um2, goal passed | `signoff` cluster goals | 16ea8af |
-| M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 bands; no M7 shape in them among 26,496 on the routed GDS; the abstract leaves exactly them free | `make cluster-layout-checks` | 16ea8af |
+| Cluster setup, SS, routed | no negative slack | +11.5 ps | `signoff` cluster, [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
+| Cluster hold, FF, routed | no negative slack | +8.2 ps | `signoff` cluster | b67acb0 |
+| Cluster clock | within sign-off's clock limits | skew 82.7 ps over the top's registers, insertion 378.1 ps, slew 31.8 ps, port skew 50.0 ps | `signoff` cluster clocks | b67acb0 |
+| Cluster die area | at most 74,500 um2 | 73,705 um2, goal passed | `signoff` cluster goals | b67acb0 |
+| M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 bands; no M7 shape in them among 26,489 on the routed GDS; the abstract leaves exactly them free | `make cluster-layout-checks` | b67acb0 |
 | Cluster global route (R4) | no overflow in the north strip | 0 on every layer, 411,198 um ([map](runs/cluster_congestion.png)) | [outline-2](runs/outline-2.rst) | 1b3b57f |
-| Cluster detailed route | no router violation | 0 (49 min); the ECO's router left 489, the route repair 0 | [cluster-outline-2](runs/cluster-outline-2.rst) | 16ea8af |
-| Cluster DRC, LVS, equivalence | clean | pass (DRC on 156 of 780 windows, as sign-off draws them) | `signoff` cluster | 16ea8af |
-| Cluster slew and capacitance | within Liberty's and the SDC's limits | place5651/Y 0.3399 ns and place5603/Y 0.3219 ns against 0.32 at SS: **missed** | `signoff` cluster electrical | 16ea8af |
-| Cluster static IR drop at the bumps | 2.25% | VDD 2.17%; VSS 2.2557%: **missed** by 0.006 points, register files at their own 4.97 mW (above the requirements' 4 and 3 mW) | `signoff` cluster ir | 16ea8af |
-| SLVT share | at most 35% of cells | lane 25.9%, cluster top 12.8% | `vt_mix.tcl` | 16ea8af |
-| Flat timing across the hierarchy | no negative slack | not run on outline 2 (full run 2: setup +18.3 ps, hold +6.9 ps) | `make flat-timing` | bc9aead |
-| Scan shift | every chain shifts | not run on outline 2 (full run 2: lane 4 chains, cluster 20 chains pass; broken copies fail) | `make scan-shift` | bc9aead |
-| Four-state reset | no unknown control output | pass | `make reset-x` (CI) | 16ea8af |
+| Cluster detailed route | no router violation | 0 (49 min); the ECO's router left 489, the route repair 0, the slew round 0 | [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
+| Cluster DRC, LVS, equivalence | clean | pass (DRC on 156 of 780 windows, as sign-off draws them) | `signoff` cluster | b67acb0 |
+| Cluster slew and capacitance | within Liberty's and the SDC's limits | pass after the slew round (the route repair had left place5651/Y at 0.3399 ns against 0.32) | `signoff` cluster electrical, [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
+| Cluster static IR drop at the bumps | 2.25% | VDD 2.17%; VSS 2.2554%: **missed** by 0.005 points, register files at their own 4.97 mW (above the requirements' 4 and 3 mW) | `signoff` cluster ir | b67acb0 |
+| SLVT share | at most 35% of cells | lane 25.9%, cluster top 12.8% | `vt_mix.tcl` | b67acb0 |
+| Flat timing across the hierarchy | no negative slack | setup +13.0 ps at SS, hold +8.2 ps at FF, every mode and corner, nothing unlinked or unannotated | `make flat-timing` | b67acb0 |
+| Clock across the hierarchy | skew and insertion reported | SS, `func`: 106.4 ps skew over 22,204 registers; top mean 378.1 ps, lanes' mean 358.6 ps (135.9 ps in full run 2) | `make flat-timing` | b67acb0 |
+| Scan shift | every chain shifts | lane 4 chains (longest 1,083), cluster 20 chains, 22,214 flops (longest 1,613, 3,290 shift cycles) pass; broken copies fail | `make scan-shift` | b67acb0 |
+| Four-state reset | no unknown control output | pass | `make reset-x` (CI) | b67acb0 |
 | Lane size | planned 33,145 cells (the requirements' estimate was about 26,000) | 37,616 synthesized, sign-off's count | `signoff` size | 16ea8af |
 | Top size | planned 28,842 cells (the requirements' estimate was about 12,000) | 31,496 synthesized, sign-off's count | `signoff` size | 16ea8af |
 
@@ -100,11 +102,11 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 |---|---|---|---|---|
 | Reductions against the model | every run passes, FP32 bit for bit | bench 15 of 15 (lane), 16 of 16 (cluster), with five reduction runs chained onto base runs | `make function-final` (CI), `signoff` lane-final | this commit |
 | Unit tests in the final tree | pass | lane 470 ops, slot, top 22 of 22, topb, model 14,200 checks | `make -C build/final/tests/unit/...` | fa8caee |
-| Coverage and mutants | as for the base | lane 100% lines, 99.7% branches, mutants 29/30 and 16/20; cluster 99.4%, 99.3%, 28/30 and 19/20 (on the RTL with two lane sums) | `signoff` coverage, mutants | fa8caee |
+| Coverage and mutants | as for the base | lane 100% lines, 99.7% branches, mutants pass (survivors are the base's); cluster 99.4% lines, 99.3% branches, mutants 28/30 and 19/20 on the RTL with one lane sum (survivors 4 and 108 listed in `signoff/pending`) | `signoff` lane-final; `signoff` cluster-final coverage, mutants | this commit |
 | Outline, pins, macro places, grid | equal to the base's | `frame_check` pass on the floorplan and the routed lane; `[frozen]` pins, pin order and outline pass at the lane | `make lane-final-layout-checks`, `signoff` lane-final | this commit |
 | Lane utilization, plan's metric | at most 48% | 47.12% | `make lane-final-layout-checks` | this commit |
 | Lane setup and hold | no negative slack, 8 ps hold at the lane | +24.7 ps SS, +8.7 ps FF | `signoff` lane-final | this commit |
-| Lane sign-off | SIGNOFF PASS | 29 passed; `record` failed, since the configuration had no row yet | `signoff` lane-final | this commit |
+| Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | this commit |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
 | Cluster layout | routed and signed off | global route +30.1 ps, no overflow; detailed route 0 violations; ECO and sign-off not run | [final-revision-1](runs/final-revision-1.rst) | this commit |
 
@@ -114,13 +116,8 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- The cluster's two slew misses come from the route repair that followed the
-  ECO. The flow now runs a slew round on the repaired, extracted layout
-  (`flow/scripts/eco_slew.tcl`); its result is in the run record if it
-  finished in this session, and the pending rows stay until a sign-off run
-  shows it.
-- The cluster's VSS drop misses by 0.006 points at the west register files
-  (2.89% on the first outline, 2.26% with the second outline's derived grid).
+- The cluster's VSS drop misses by 0.005 points at the west register files
+  (2.89% on the first outline, 2.2554% with the second outline's derived grid).
   More straps over the west register-file column are the next attempt, which
   needs the cluster laid out again. The drop is computed at the register
   files' own 4.97 mW, above the requirements' figures, so it is an upper
@@ -130,9 +127,6 @@ The sizing choice and the counts for one, two and three slots are in
   hour is spent in every build until the ECO's router is bounded.
 - The final cluster has not been through its ECO or sign-off, and no
   hand-off views (`make handoff`) have been built from signed-off databases.
-- Flat timing and scan shift have not run on outline 2.
-- The final revision's coverage and mutant runs were made on the RTL with two
-  lane sums a lane; they have not run again on the RTL with one.
 - The copy of the base's grid creates the VDD terminal before VSS, so the
   final lane's abstract lists the two supply pins in the other order.
 - `lock` needs the project's work folder around the checkout: a clone
@@ -141,17 +135,17 @@ The sizing choice and the counts for one, two and three slots are in
   function of three registers; sign-off's equivalence and gate-level
   simulation caught it ([runs/lane-route-1.rst](runs/lane-route-1.rst)). The
   rebuilds since passed at every stage, and the cause was not found.
-- The flat clock skew of full run 2 (135.9 ps, the lanes' mean 31 ps before
-  the top's) is the two trees' spreads added: the top balances each lane's
-  pin to the lane's latest flop, so its earliest flops run about 50 ps ahead
-  (specification, clocking). Flat timing has not run on outline 2 to show
-  the margin that this leaves across the lane pins.
+- The flat clock skew (106.4 ps on outline 2, 135.9 ps in full run 2) is the
+  two trees' spreads added: the top balances each lane's pin to the lane's
+  latest flop, so its earliest flops run about 50 ps ahead (specification,
+  clocking). It cost no margin in flat timing (setup +13.0 ps, hold +8.2 ps).
 - The scanner's copied select registers are merged by synthesis. The lane's
   worst paths at placement on outline 2, in both revisions, run into and
   within the slots' FMA and not through the scanner's select fanout, so the
   copies are not kept.
-- Six mutants survive the bench with no port-visible test found so far; each
-  is listed with its reason in `signoff/pending`.
+- Six mutants survive the base bench and two more the final revision's
+  (`cluster-final` 4 and 108) with no port-visible test found so far; each is
+  listed with its reason in `signoff/pending`.
 - The senders of the lane's store bus and of the shared load bus act on the
   receiver's registered ready in the same cycle, an exception to the rule that
   every lane pin is registered on both sides (see the interface's lane
@@ -192,7 +186,8 @@ For the final revision it builds the patched copy (`make final-tree`) and runs
 the design and bench checks at both levels (`make function-final`) and the
 four-state reset simulation of its RTL (`make reset-x-final`). A clean run
 with an empty HOME took 23 minutes on this machine before the final
-revision's checks were added (commit 66334d9).
+revision's checks were added (commit 66334d9), and 28 minutes with them
+while other runs shared the machine (commit b67acb0).
 
 `make signoff` builds both revisions at both levels from the committed files
 to GDS, writes the lanes' views, runs `signoff` at each (`lane`, `cluster`,

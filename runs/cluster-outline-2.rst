@@ -105,4 +105,6 @@ cluster (not signed off): 28 passed; failed: electrical; open: ir``. Its
 electrical items all passed; the check failed only because the two pending
 slew rows no longer covered anything, and the rows were removed. Clock skew
 was 82.7 ps at the top's registers, insertion 378.1 ps, port skew 50.0 ps, wire
-347,327 um (378 um on M7).
+347,327 um (378 um on M7). With the rows removed, a last full run (without
+``--record``) gave ``SIGNOFF OPEN cluster (not signed off): 30 passed; open:
+ir``, the VSS drop at 2.2554% being the one item left.

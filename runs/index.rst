@@ -32,7 +32,7 @@ outline-2 cluster   floorplan --         --        --     --        --    73,705
 outline-2 lane      signoff   +23.8      0         +10.3  0         0     12,772 (die) :doc:`outline-2` (44.00%; only record failed)
 outline-2 cluster   global    +30.8      0         --     0         --    73,705 (die) :doc:`outline-2` (placed +91.7; no overflow)
 outline-2 cluster   signoff   +10.3      0         +8.2   0         0     73,705 (die) :doc:`cluster-outline-2` (ECO router 489, repair 0; VSS drop, 2 slew pins)
-outline-2 cluster   signoff   +11.5      0         +8.2   0         0     73,705 (die) :doc:`cluster-outline-2` (slew round; only the VSS drop open)
+outline-2 cluster   signoff   +11.5      0         +8.2   0         0     73,705 (die) :doc:`cluster-outline-2` (slew round; SIGNOFF OPEN, VSS drop)
 final-1 lane        signoff   +24.7      0         +8.7   0         0     12,772 (die) :doc:`final-revision-1` (47.12%; SIGNOFF PASS)
 final-1 cluster     global    +30.1      0         --     0         0     73,705 (die) :doc:`final-revision-1` (detailed route 0; ECO not run)
 =================== ========= ========== ========= ====== ========= ===== ============ =====================

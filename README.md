@@ -27,12 +27,11 @@ cluster's M7 tracks reserved for the chip by routing obstructions
   signed off (`SIGNOFF PASS lane: 30 passed`, this session's run on the
   outline-2 lane). The cluster is routed in detail, through the ECO, a route
   repair and a slew round ([cluster-outline-2](runs/cluster-outline-2.rst)).
-  Its last full sign-off gave `SIGNOFF FAIL cluster: 28 passed; failed:
-  electrical; open: ir`, where electrical failed only on the two pending slew
-  rows that the slew round had made stale; with the rows removed,
-  `--only electrical` passes (13 of 13). The one miss is the VSS drop, 2.2554%
-  against 2.25%. DRC, LVS, equivalence, gate simulation, flat timing, scan,
-  the M7 reservation and the die-area goals pass.
+  Its sign-off gives `SIGNOFF OPEN cluster (not signed off): 30 passed;
+  open: ir`: the one miss is the VSS drop, 2.2554% against 2.25%, which
+  stands in `signoff/pending`. DRC, LVS, equivalence, gate simulation,
+  slew, the record, flat timing, scan, the M7 reservation and the die-area
+  goals pass.
 - Final revision (masked sum reductions). Built by make from the patches in
   `eco/final/`, in the base's outline, pins, macro places and grid, which
   its floorplans copy from the base's databases. The final lane is routed at
@@ -125,8 +124,12 @@ The sizing choice and the counts for one, two and three slots are in
 - The ECO's router stops converging on this outline (489 violations for 60
   iterations, an hour); the route repair clears them in one round, but the
   hour is spent in every build until the ECO's router is bounded.
-- The final cluster has not been through its ECO or sign-off, and no
-  hand-off views (`make handoff`) have been built from signed-off databases.
+- The final cluster has not been through its ECO or sign-off. `make handoff`
+  has built the views of the base lane and the final lane (both signed off)
+  and of the base cluster (sign-off OPEN on the drop), in this session's
+  build folder; the final cluster's cannot be built yet. Sign-off extracts
+  with one set of RC rules, so the SPEF files of the three corners are
+  identical.
 - The copy of the base's grid creates the VDD terminal before VSS, so the
   final lane's abstract lists the two supply pins in the other order.
 - `lock` needs the project's work folder around the checkout: a clone

@@ -322,15 +322,31 @@ Cluster
 
 The cluster is a 2:1 rectangle of 383.94 x 191.97 um (73,705 um2). Across,
 the register file columns take 2 x 8.36 um with logic channels of 12 and
-13.8 um, the lanes 4 x 81 um with three channels of 5.02 um, and the core keeps
-1.08 um from each edge and 0.2 um to spare. A north strip 32.13 um
+12.7 um, the lanes 4 x 81 um with three channels of 5.02 um, and the core keeps
+1.08 um from each edge, 1.08 um more west of the load column (see below) and
+0.2 um to spare. A north strip 32.13 um
 tall, the height left over the 157.68 um lanes, spans the whole width and holds
 the sequencer queue, dispatch, mask registers, completion and APB near its
 centre, under the ``seq_``, ``cmp_`` and ``apb_`` pins on the north edge. Two
 columns at the west hang from the strip: the load buffer's two macros at the
 west edge and the store queue's beside them, pins facing east, each pair with
-its own channel of logic (12 and 13.8 um), so that every macro pin lies within
-about 70 um of the strip. The ``ld_`` and ``st_`` pins are on the west edge
+its own channel of logic (12 and 12.7 um), so that every macro pin lies within
+about 70 um of the strip.
+
+The two columns stand 1.08 um east of the core's west edge, so that the rows
+of the channel between them are centred on a VSS strap of the mesh
+(``flow/scripts/cluster_macros.tcl``, with the mesh's phase from
+``flow/scripts/cluster_mesh.tcl``). The top's M5 straps stand under the M9
+straps of their net at the M9 pitch (see Power grid), so unlike the lane's they
+cannot be spread between the macros, and rows that end at a macro's halo are
+fed along their rails from the straps over them. With the load column flush
+with the core's edge, the channel's rows ran 4.4 um of rail from the one VSS
+strap over them and 5.3 um from the one VDD strap, and the load register
+files' hold and clock buffers at the channel's west end dropped 15.8 mV on VSS
+(2.2554% against 2.25%, cluster on outline 2), its east end 15.2 mV on VDD.
+Centred, the rows end 3.4 um from the VSS strap with a VDD strap 0.4 um inside
+each end, and the channel after the store queue, 1.08 um narrower, ends 4 um
+from a VDD strap where it ended 5.1 um. The lanes stay where they were. The ``ld_`` and ``st_`` pins are on the west edge
 beside the strip. The four lanes stand in
 one row below the strip, east of the columns, with channels of about 5 um,
 which hold no rows,

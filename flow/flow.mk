@@ -12,10 +12,10 @@ PYTHON_EXE ?= python3
 # DFFHQx4 has no scan twin. The platform sets this list, so it must come from make's command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_CORES := 4
-# Threads of the stages after placement; results repeat at a fixed count. The cluster's
-# detailed route is most of a full build, so it takes more.
+# Threads of the stages after placement; results repeat at a fixed count. The base and
+# final clusters run side by side (make -j2), 7 threads each on the machine's 15 cores.
 FLOW_BACK_CORES := 8
-CLUSTER_BACK_CORES := 12
+CLUSTER_BACK_CORES := 7
 
 flow_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | sha256sum))
 flow_text_hash = $(firstword $(shell echo '$(1)' | sha256sum))
@@ -166,7 +166,7 @@ CLUSTER_STAMPS := $(CLUSTER_WORK)/stamps
 # Synthesis writes the lane's abstract into its database, so the lane's views are an input
 # from there on.
 CLUSTER_SYNTH_HASH := $(call flow_text_hash,$(call flow_hash,$(CLUSTER_RTL) constraints/cluster.sdc flow/cluster/config.mk) $(CLUSTER_RTL) $(FLOW_DONT_USE) $(LANE_EARLY_VIEWS_HASH))
-CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/keep_out.tcl flow/scripts/pins_from_table.tcl doc/pins_cluster.rst flow/scripts/cluster_pdn.tcl flow/scripts/cluster_post_pdn.tcl flow/scripts/lane_stacks.tcl flow/scripts/m7_reserve.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
+CLUSTER_FLOORPLAN_HASH := $(call flow_text_hash,$(CLUSTER_SYNTH_HASH) $(call flow_hash,flow/scripts/cluster_macros.tcl flow/scripts/cluster_mesh.tcl flow/scripts/keep_out.tcl flow/scripts/pins_from_table.tcl doc/pins_cluster.rst flow/scripts/cluster_pdn.tcl flow/scripts/cluster_post_pdn.tcl flow/scripts/lane_stacks.tcl flow/scripts/m7_reserve.tcl flow/scripts/cluster_route.tcl flow/scripts/scan_replace.tcl))
 CLUSTER_PLACE_HASH := $(call flow_text_hash,$(CLUSTER_FLOORPLAN_HASH) $(CLUSTER_BACK_CORES) $(call flow_hash,flow/scripts/scan_stitch.tcl flow/scripts/post_global_place.tcl))
 
 $(CLUSTER_STAMPS)/synth-$(CLUSTER_SYNTH_HASH): $(LANE_STAMPS)/views_early-$(LANE_EARLY_VIEWS_HASH)

@@ -50,6 +50,32 @@ set store_width [[[lindex $store_macros 0] getMaster] getWidth]
 set lane_x [site_x [expr {($store_x + $store_width - [$core xMin]) / double($dbu) + 13.8}]]
 set stack_gap [expr {round(1.08 * $dbu)}]
 
+# Both columns then move east by whole sites until the channel between them is centred on a
+# VSS strap of the mesh. The top's M5 straps stand under the M9 straps of their net
+# (cluster_mesh.tcl), so they can't be spread between the macros as in the lane, and the
+# channel's rows are fed along their rails from the straps over them. With the load column
+# flush with the core's edge, the rows ran 4.4 um of rail from the one VSS strap over them
+# and 5.3 um from the one VDD strap: the load register files' hold and clock buffers at the
+# channel's west end dropped 15.8 mV on VSS, 2.255% against the 2.25% limit (cluster on
+# outline 2), and its east end 15.2 mV on VDD. Centred, the rows end 3.4 um from the VSS
+# strap, with a VDD strap 0.4 um inside each end. The channel after the store queue gives
+# up the same width, and the lanes stay where they were.
+source [file join [file dirname [info script]] cluster_mesh.tcl]
+set mesh [cluster_mesh $block]
+set channel_centre [expr {($load_x + $load_width + $store_x) / 2.0}]
+set vss_x [expr {[[$block getDieArea] xMin] + [dict get $mesh vss_centre] * $dbu}]
+set pitch_dbu [expr {[dict get $mesh pitch] * $dbu}]
+set strap_x [expr {$vss_x + ceil(($channel_centre - $vss_x) / $pitch_dbu) * $pitch_dbu}]
+set column_shift [expr {round(($strap_x - $channel_centre) / $site_width) * $site_width}]
+set load_x [expr {$load_x + $column_shift}]
+set store_x [expr {$store_x + $column_shift}]
+set store_channel [expr {($lane_x - $store_x - $store_width) / double($dbu)}]
+puts [format "cluster_macros: register-file columns %.3f um east of the core's edge, channel centred on the VSS strap at %.3f um, store channel %.2f um" \
+  [expr {$column_shift / double($dbu)}] [expr {$strap_x / double($dbu)}] $store_channel]
+if {$store_channel < 12.0} {
+  error "cluster_macros: the channel after the store queue is only $store_channel um"
+}
+
 foreach {column x} [list $load_macros $load_x $store_macros $store_x] {
   set y $lane_top
   foreach macro $column {

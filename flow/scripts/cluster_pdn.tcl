@@ -12,20 +12,22 @@ define_pdn_grid -name cluster -voltage_domains CORE
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The chip's bumps stand on a grid of an eighth of the die's width, and M9 runs at an eighth
-# of that, so that every bump column lies midway between a VSS strap and the VDD strap 3 um
-# east of it, and every 16 um pad covers three straps of its own net. The top's M5 straps
-# stand under the M9 straps of their net, so that every stack through M7 (M5 to M8 here,
-# M6 to M9 over the lanes) sits within about 0.7 um of an M9 strap's centre, and the tracks
-# midway between the straps stay free for the chip's buses (m7_reserve.tcl).
+# The mesh's phase comes from cluster_mesh.tcl: M9 at an eighth of the bump pitch, so that
+# every bump column lies midway between a VSS strap and the VDD strap 3 um east of it, and
+# every 16 um pad covers three straps of its own net. The top's M5 straps stand under the
+# M9 straps of their net, so that every stack through M7 (M5 to M8 here, M6 to M9 over the
+# lanes) sits within about 0.7 um of an M9 strap's centre, and the tracks midway between the
+# straps stay free for the chip's buses (m7_reserve.tcl). The register-file columns are
+# placed on the same phase (cluster_macros.tcl).
+source [file join [file dirname [info script]] cluster_mesh.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set mesh_pitch [expr {floor(1000 * $die_width / 64) / 1000.0}]
-set vss_centre -1.5
-# pdngen wants each strap pair within half the pitch.
-set pair_distance [expr {floor(1000 * $mesh_pitch / 2) / 1000.0}]
+set mesh [cluster_mesh $block]
+set die_width [dict get $mesh die_width]
+set mesh_pitch [dict get $mesh pitch]
+set vss_centre [dict get $mesh vss_centre]
+set pair_distance [dict get $mesh pair_distance]
 puts [format "cluster_pdn: M9 pitch %.3f um for a die %.3f um wide" $mesh_pitch $die_width]
 # pdngen measures an offset from the core's edge to the centre of the first strap, VSS here.
 set mesh_offset [format %.3f [expr {fmod($vss_centre - $core_left + 2 * $mesh_pitch, $mesh_pitch)}]]

@@ -257,6 +257,14 @@ apart (0.334 by 0.114 um on the lanes' stacks, whose V6 cuts are 0.288 um
 long), in arrays small enough that no M6 or M7 pad exceeds the 0.64 um width
 limit. The cluster's register files get M5 straps at 1.08 um like the lane's.
 
+The top's M6 straps run east to west at M8's pitch of 6 um, each VSS and VDD
+pair (0.288 um wide, 0.096 um apart) in the gap between a VSS and a VDD M8
+strap, so that every crossing of an M5 strap with an M8 strap of its net holds
+its stack. At a 5.4 um pitch an M6 strap of the other net lay under about one
+M8 strap in two, and pdngen dropped the stack of that crossing. The VSS strap
+between the register-file columns then had none for 30 um, and the final
+revision's cluster dropped 16.6 mV (2.37%) on VSS in the rows beside it.
+
 The core's M8 stops at the lanes, so the lanes' grid adds M8 straps of its own,
 2 um wide and 10.8 um apart for each net, midway between the lanes' M6 strap
 pairs so that they keep 1 um from the stacks' pads. Every crossing of a lane's

@@ -33,14 +33,20 @@ puts [format "cluster_pdn: M9 pitch %.3f um for a die %.3f um wide" $mesh_pitch 
 set mesh_offset [format %.3f [expr {fmod($vss_centre - $core_left + 2 * $mesh_pitch, $mesh_pitch)}]]
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing [expr {$pair_distance - 0.12}] -pitch $mesh_pitch \
   -offset $mesh_offset
-add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 runs at M8's pitch, each pair in the gap between a VSS and a VDD M8 strap. At 5.4 um
+# an M6 strap of the other net lay under about one M8 strap in two, and pdngen then drops
+# the M5 to M8 stack of that crossing: the VSS strap between the register-file columns had
+# none for 30 um, and its rows dropped 16.6 mV (2.37%) in the final revision's cluster.
+set m8_offset 1
+set m6_offset [expr {$m8_offset + 1.5 - (0.288 + 0.096) / 2}]
+add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 6 -offset $m6_offset
 
 # The first mesh (M8 at 20 um, M9 at 12.268 um) dropped 9.5% on VDD and 20.7% on VSS: the
 # west end reached M8 through 24 single-cut stacks a net, and a VSS pad met one strap where
 # a VDD pad met two. The top's cells between two pads of a net then dropped up to 26.7 mV
 # on VSS, so both layers are near the deck's widest strap (2 um) at its spacing for wide
 # metal (1 um).
-add_pdn_stripe -grid cluster -layer M8 -width 1.96 -spacing 1.04 -pitch 6 -offset 1
+add_pdn_stripe -grid cluster -layer M8 -width 1.96 -spacing 1.04 -pitch 6 -offset $m8_offset
 add_pdn_stripe -grid cluster -layer M9 -width 1.98 -spacing [expr {$pair_distance - 1.98}] -pitch $mesh_pitch \
   -offset $mesh_offset
 add_pdn_connect -grid cluster -layers {M1 M2}

@@ -121,9 +121,12 @@ The sizing choice and the counts for one, two and three slots are in
   needs the cluster laid out again. The drop is computed at the register
   files' own 4.97 mW, above the requirements' figures, so it is an upper
   bound.
-- The ECO's router stops converging on this outline (489 violations for 60
-  iterations, an hour); the route repair clears them in one round, but the
-  hour is spent in every build until the ECO's router is bounded.
+- The ECO's router leaves 489 violations on this outline, which the route
+  repair clears in one round. Its iterations after the fourth take no time,
+  so bounding them saves nothing: the ECO's hour on the base cluster is two
+  whole passes of the router, the first stopped by DRT-1231 on a pin beside a
+  moved cell and run again (log of the outline-2 ECO). The ECO, route repair
+  and slew round together took about three hours of that build.
 - The final cluster has not been through its ECO or sign-off. `make handoff`
   has built the views of the base lane and the final lane (both signed off)
   and of the base cluster (sign-off OPEN on the drop), in this session's

@@ -452,6 +452,12 @@ Run                Covers
 ``corners``        FP32 single-bit exponents, exact and tie sums, the flush boundary in every lane and position, compares in every lane
 ================== ===========================================================
 
+In the final revision's bench, ``reset_core`` also resets the core twice on a
+full store queue, once in each phase of ``clk``, after both frames have filled
+with ``st_`` blocked and the lanes have gone quiet, so that every block, lane
+3's included, holds groups that only the reset can clear. Nothing from before
+the reset may leave on ``st_`` afterwards.
+
 The load buffer and the lane's issue pipeline are also model-checked in
 Murphi (``make model``), as described in :doc:`model_checks`.
 

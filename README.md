@@ -24,27 +24,34 @@ cluster's M7 tracks reserved for the chip by routing obstructions
 ([outline-2](runs/outline-2.rst)).
 
 - Base revision. The lane is routed at 44.00% by the plan's metric and
-  signed off (`SIGNOFF PASS lane: 30 passed`, this session's run on the
-  outline-2 lane). The cluster is routed in detail, through the ECO, a route
-  repair and a slew round ([cluster-outline-2](runs/cluster-outline-2.rst)).
-  Its sign-off gives `SIGNOFF OPEN cluster (not signed off): 30 passed;
-  open: ir`: the one miss is the VSS drop, 2.2554% against 2.25%, which
-  stands in `signoff/pending`. DRC, LVS, equivalence, gate simulation,
-  slew, the record, flat timing, scan, the M7 reservation and the die-area
-  goals pass.
+  signed off (`SIGNOFF PASS lane: 30 passed`, on the outline-2 lane). The
+  cluster on outline 2 (commit b67acb0) signed off with `SIGNOFF OPEN
+  cluster (not signed off): 30 passed; open: ir`: the one miss was the VSS
+  drop, 2.2554% against 2.25% ([cluster-outline-2](runs/cluster-outline-2.rst)).
+  The cluster's floorplan and grid have changed since for that drop
+  ([cluster-grid-3](runs/cluster-grid-3.rst)): the register-file columns
+  stand 1.08 um further east, centred on the mesh (commit fa3dc73), and the
+  top's M6 straps run at M8's pitch (commit be5b505). On the first of the two
+  changes, sign-off's drop check alone read 1.9864% on the detailed-routed
+  base cluster. The cluster is now laid out again on both changes, and its
+  ECO and sign-off have not run.
 - Final revision (masked sum reductions). Built by make from the patches in
   `eco/final/`, in the base's outline, pins, macro places and grid, which
   its floorplans copy from the base's databases. The final lane is routed at
   47.12% (at most 48%) and signed off (`SIGNOFF PASS lane-final: 29
-  passed`, with `--record`); the final cluster is routed in detail with no
-  violation, and its ECO and sign-off have not run
-  ([final-revision-1](runs/final-revision-1.rst)).
+  passed`, with `--record`). On the first of the grid changes above, the
+  final cluster routed clean in detail, and sign-off's drop check alone read
+  2.3679% on VSS, the cause of the second change. It is being laid out again
+  with the base's, and its ECO and sign-off have not run
+  ([final-revision-1](runs/final-revision-1.rst),
+  [cluster-grid-3](runs/cluster-grid-3.rst)).
 - No `make signoff` has run from a clean checkout on this outline, and
   release 1.0 has not been made.
 
-The figures below come from this session's build of commits 40e79dc (base
-floorplan and flow) to the commit that carries this README; the stages were
-built step by step in one build folder, not by one clean `make signoff`.
+The figures below name the commit of the flow that made them. They were
+built step by step in one build folder, not by one clean `make signoff`. The
+cluster's figures in the base table come from the outline-2 layout of commit
+b67acb0, which the grid changes above have replaced.
 
 RTL was frozen at commit 6788ada; two changes
 followed, each with its reason from the first whole cluster sign-off
@@ -86,7 +93,7 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Cluster detailed route | no router violation | 0 (49 min); the ECO's router left 489, the route repair 0, the slew round 0 | [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
 | Cluster DRC, LVS, equivalence | clean | pass (DRC on 156 of 780 windows, as sign-off draws them) | `signoff` cluster | b67acb0 |
 | Cluster slew and capacitance | within Liberty's and the SDC's limits | pass after the slew round (the route repair had left place5651/Y at 0.3399 ns against 0.32) | `signoff` cluster electrical, [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
-| Cluster static IR drop at the bumps | 2.25% | VDD 2.17%; VSS 2.2554%: **missed** by 0.005 points, register files at their own 4.97 mW (above the requirements' 4 and 3 mW) | `signoff` cluster ir | b67acb0 |
+| Cluster static IR drop at the bumps | 2.25% | VDD 2.17%; VSS 2.2554%: **missed** by 0.005 points, register files at their own 4.97 mW (above the requirements' 4 and 3 mW). Columns on the mesh, detailed-routed database before the ECO: VDD 1.4291%, VSS 1.9864% | `signoff` cluster ir; `signoff --only ir` ([cluster-grid-3](runs/cluster-grid-3.rst)) | b67acb0; fa3dc73 |
 | SLVT share | at most 35% of cells | lane 25.9%, cluster top 12.8% | `vt_mix.tcl` | b67acb0 |
 | Flat timing across the hierarchy | no negative slack | setup +13.0 ps at SS, hold +8.2 ps at FF, every mode and corner, nothing unlinked or unannotated | `make flat-timing` | b67acb0 |
 | Clock across the hierarchy | skew and insertion reported | SS, `func`: 106.4 ps skew over 22,204 registers; top mean 378.1 ps, lanes' mean 358.6 ps (135.9 ps in full run 2) | `make flat-timing` | b67acb0 |
@@ -99,15 +106,16 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Reductions against the model | every run passes, FP32 bit for bit | bench 15 of 15 (lane), 16 of 16 (cluster), with five reduction runs chained onto base runs | `make function-final` (CI), `signoff` lane-final | this commit |
+| Reductions against the model | every run passes, FP32 bit for bit | bench 15 of 15 (lane), 16 of 16 (cluster), with five reduction runs chained onto base runs | `make function-final` (CI), `signoff` lane-final, `signoff` cluster-final bench | 94d42f2 (lane), 3c67539 (cluster) |
 | Unit tests in the final tree | pass | lane 470 ops, slot, top 22 of 22, topb, model 14,200 checks | `make -C build/final/tests/unit/...` | fa8caee |
-| Coverage and mutants | as for the base | lane 100% lines, 99.7% branches, mutants pass (survivors are the base's); cluster 99.4% lines, 99.3% branches, mutants 28/30 and 19/20 on the RTL with one lane sum (survivors 4 and 108 listed in `signoff/pending`) | `signoff` lane-final; `signoff` cluster-final coverage, mutants | this commit |
-| Outline, pins, macro places, grid | equal to the base's | `frame_check` pass on the floorplan and the routed lane; `[frozen]` pins, pin order and outline pass at the lane | `make lane-final-layout-checks`, `signoff` lane-final | this commit |
-| Lane utilization, plan's metric | at most 48% | 47.12% | `make lane-final-layout-checks` | this commit |
-| Lane setup and hold | no negative slack, 8 ps hold at the lane | +24.7 ps SS, +8.7 ps FF | `signoff` lane-final | this commit |
-| Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | this commit |
+| Coverage and mutants | as for the base | lane 100% lines, 99.7% branches, mutants pass (survivors are the base's); cluster 99.43% lines, 99.34% branches, mutants 28/30 and 20/20 (survivors 4 and 19 listed in `signoff/pending`; 108 is caught by the core reset on a full store queue) | `signoff` lane-final; `signoff` cluster-final bench, coverage, mutants | 3c67539 |
+| Outline, pins, macro places, grid | equal to the base's | `frame_check` pass on the floorplan and the routed lane; `[frozen]` pins, pin order and outline pass at the lane | `make lane-final-layout-checks`, `signoff` lane-final | 94d42f2 |
+| Lane utilization, plan's metric | at most 48% | 47.12% | `make lane-final-layout-checks` | 94d42f2 |
+| Lane setup and hold | no negative slack, 8 ps hold at the lane | +24.7 ps SS, +8.7 ps FF | `signoff` lane-final | 94d42f2 |
+| Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | 94d42f2 |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
-| Cluster layout | routed and signed off | global route +30.1 ps, no overflow; detailed route 0 violations; ECO and sign-off not run | [final-revision-1](runs/final-revision-1.rst) | this commit |
+| Cluster layout | routed and signed off | columns on the mesh: global route +30.5 ps, no overflow, detailed route 0 violations; with M6 at M8's pitch: global route +30.2 ps, no overflow; ECO and sign-off not run | [cluster-grid-3](runs/cluster-grid-3.rst) | fa3dc73, be5b505 |
+| Cluster static IR drop | 2.25% | columns on the mesh, detailed-routed database before the ECO: VDD 1.4719%, VSS 2.3679% (**missed**; the grid's second change followed) | `signoff --only ir` | fa3dc73 |
 
 The sizing choice and the counts for one, two and three slots are in
 [runs/sizing.rst](runs/sizing.rst). Every run is listed in
@@ -115,12 +123,14 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- The cluster's VSS drop misses by 0.005 points at the west register files
-  (2.89% on the first outline, 2.2554% with the second outline's derived grid).
-  More straps over the west register-file column are the next attempt, which
-  needs the cluster laid out again. The drop is computed at the register
-  files' own 4.97 mW, above the requirements' figures, so it is an upper
-  bound.
+- The cluster's VSS drop missed by 0.005 points at the west register files
+  on outline 2 (2.89% on the first outline, 2.2554% with the second
+  outline's derived grid). The third attempt, register-file columns centred on
+  the mesh, read 1.9864% on the routed base and 2.3679% on the routed final
+  revision; with the M6 straps at M8's pitch the same final database read
+  1.850% in a probe outside the flow. Neither revision's cluster has been
+  signed off on the new grid. The drop is computed at the register files' own
+  4.97 mW, above the requirements' figures, so it is an upper bound.
 - The ECO's router leaves 489 violations on this outline, which the route
   repair clears in one round. Its iterations after the fourth take no time,
   so bounding them saves nothing: the ECO's hour on the base cluster is two
@@ -149,9 +159,9 @@ The sizing choice and the counts for one, two and three slots are in
   worst paths at placement on outline 2, in both revisions, run into and
   within the slots' FMA and not through the scanner's select fanout, so the
   copies are not kept.
-- Six mutants survive the base bench and two more the final revision's
-  (`cluster-final` 4 and 108) with no port-visible test found so far; each is
-  listed with its reason in `signoff/pending`.
+- Six mutants survive the base bench and one more the final revision's
+  (`cluster-final` 4, which changes `cmp_data` only while `cmp_valid` is
+  low); each is listed with its reason in `signoff/pending`.
 - The senders of the lane's store bus and of the shared load bus act on the
   receiver's registered ready in the same cycle, an exception to the rule that
   every lane pin is registered on both sides (see the interface's lane

@@ -90,7 +90,18 @@ Setup at placement, ideal    +76.8 ps            +14.2 ps
 Setup at global route        +31.6 ps            +30.2 ps
 Wire at global route         408,403 um          455,482 um
 Overflow                     0                   0
+Detailed route               0 violations, 71 min 0 violations, 73 min
+Wire, routed                 344,912 um          384,464 um
+VDD drop                     1.4283%             1.4706%
+VSS drop                     1.9713%, 13.8 mV    1.8534%, 13.0 mV
 ============================ =================== ===================
+
+The drops come from sign-off's ``ir`` alone on each detailed-routed database
+before the ECO, as above. Both worst VSS points are now the load register
+file's clock buffer at the channel's west end (13.66 um, 122.0 um), which
+the rails feed from the strap 2.8 um east, and no longer a strap without
+stacks. The ECO adds some 60 hold buffers and a few resized drivers, so the
+sign-off figures should stay close to these.
 
 .. image:: cluster_columns_congestion.png
 
@@ -101,5 +112,5 @@ Not done
 --------
 
 The ECO, route repair, slew round and sign-off of both clusters on this grid
-have not run, so the drop of the layout that will be signed off is not yet
-known at either revision.
+have not run, so these drops are of the routed databases, not of the layouts
+that will be signed off.

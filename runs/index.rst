@@ -37,8 +37,8 @@ final-1 lane        signoff   +24.7      0         +8.7   0         0     12,772
 final-1 cluster     global    +30.1      0         --     0         0     73,705 (die) :doc:`final-revision-1` (detailed route 0; ECO not run)
 grid-3 cluster      routed    +30.0      0         --     0         0     73,705 (die) :doc:`cluster-grid-3` (columns on the mesh; ir alone: VSS 1.9864%)
 grid-3 final clus.  routed    +30.5      0         --     0         0     73,705 (die) :doc:`cluster-grid-3` (ir alone: VSS 2.3679%, fails)
-grid-3b cluster     global    +31.6      0         --     0         --    73,705 (die) :doc:`cluster-grid-3` (M6 at 6 um; placed +76.8)
-grid-3b final clus. global    +30.2      0         --     0         --    73,705 (die) :doc:`cluster-grid-3` (M6 at 6 um; placed +14.2)
+grid-3b cluster     routed    +31.6      0         --     0         0     73,705 (die) :doc:`cluster-grid-3` (M6 at 6 um; ir alone: VSS 1.9713%)
+grid-3b final clus. routed    +30.2      0         --     0         0     73,705 (die) :doc:`cluster-grid-3` (M6 at 6 um; ir alone: VSS 1.8534%)
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

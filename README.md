@@ -33,16 +33,18 @@ cluster's M7 tracks reserved for the chip by routing obstructions
   stand 1.08 um further east, centred on the mesh (commit fa3dc73), and the
   top's M6 straps run at M8's pitch (commit be5b505). On the first of the two
   changes, sign-off's drop check alone read 1.9864% on the detailed-routed
-  base cluster. The cluster is now laid out again on both changes, and its
-  ECO and sign-off have not run.
+  base cluster, and on both 1.9713% (VDD 1.4283%). The cluster is routed in
+  detail on both changes with no violation; its ECO and sign-off have not
+  run.
 - Final revision (masked sum reductions). Built by make from the patches in
   `eco/final/`, in the base's outline, pins, macro places and grid, which
   its floorplans copy from the base's databases. The final lane is routed at
   47.12% (at most 48%) and signed off (`SIGNOFF PASS lane-final: 29
   passed`, with `--record`). On the first of the grid changes above, the
   final cluster routed clean in detail, and sign-off's drop check alone read
-  2.3679% on VSS, the cause of the second change. It is being laid out again
-  with the base's, and its ECO and sign-off have not run
+  2.3679% on VSS, the cause of the second change. Routed again on both
+  changes, with no violation, it read 1.8534% (VDD 1.4706%); its ECO and
+  sign-off have not run
   ([final-revision-1](runs/final-revision-1.rst),
   [cluster-grid-3](runs/cluster-grid-3.rst)).
 - No `make signoff` has run from a clean checkout on this outline, and
@@ -93,7 +95,7 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Cluster detailed route | no router violation | 0 (49 min); the ECO's router left 489, the route repair 0, the slew round 0 | [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
 | Cluster DRC, LVS, equivalence | clean | pass (DRC on 156 of 780 windows, as sign-off draws them) | `signoff` cluster | b67acb0 |
 | Cluster slew and capacitance | within Liberty's and the SDC's limits | pass after the slew round (the route repair had left place5651/Y at 0.3399 ns against 0.32) | `signoff` cluster electrical, [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
-| Cluster static IR drop at the bumps | 2.25% | VDD 2.17%; VSS 2.2554%: **missed** by 0.005 points, register files at their own 4.97 mW (above the requirements' 4 and 3 mW). Columns on the mesh, detailed-routed database before the ECO: VDD 1.4291%, VSS 1.9864% | `signoff` cluster ir; `signoff --only ir` ([cluster-grid-3](runs/cluster-grid-3.rst)) | b67acb0; fa3dc73 |
+| Cluster static IR drop at the bumps | 2.25% | VDD 2.17%; VSS 2.2554%: **missed** by 0.005 points, register files at their own 4.97 mW (above the requirements' 4 and 3 mW). New grid, detailed-routed database before the ECO: VDD 1.4283%, VSS 1.9713% (not yet of a signed-off layout) | `signoff` cluster ir; `signoff --only ir` ([cluster-grid-3](runs/cluster-grid-3.rst)) | b67acb0; be5b505 |
 | SLVT share | at most 35% of cells | lane 25.9%, cluster top 12.8% | `vt_mix.tcl` | b67acb0 |
 | Flat timing across the hierarchy | no negative slack | setup +13.0 ps at SS, hold +8.2 ps at FF, every mode and corner, nothing unlinked or unannotated | `make flat-timing` | b67acb0 |
 | Clock across the hierarchy | skew and insertion reported | SS, `func`: 106.4 ps skew over 22,204 registers; top mean 378.1 ps, lanes' mean 358.6 ps (135.9 ps in full run 2) | `make flat-timing` | b67acb0 |
@@ -114,8 +116,8 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Lane setup and hold | no negative slack, 8 ps hold at the lane | +24.7 ps SS, +8.7 ps FF | `signoff` lane-final | 94d42f2 |
 | Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | 94d42f2 |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
-| Cluster layout | routed and signed off | columns on the mesh: global route +30.5 ps, no overflow, detailed route 0 violations; with M6 at M8's pitch: global route +30.2 ps, no overflow; ECO and sign-off not run | [cluster-grid-3](runs/cluster-grid-3.rst) | fa3dc73, be5b505 |
-| Cluster static IR drop | 2.25% | columns on the mesh, detailed-routed database before the ECO: VDD 1.4719%, VSS 2.3679% (**missed**; the grid's second change followed) | `signoff --only ir` | fa3dc73 |
+| Cluster layout | routed and signed off | new grid: global route +30.2 ps, no overflow, detailed route 0 violations (73 min); ECO and sign-off not run | [cluster-grid-3](runs/cluster-grid-3.rst) | be5b505 |
+| Cluster static IR drop | 2.25% | detailed-routed database before the ECO: columns on the mesh alone VSS 2.3679% (**missed**); with M6 at M8's pitch VDD 1.4706%, VSS 1.8534% (not yet of a signed-off layout) | `signoff --only ir` | fa3dc73; be5b505 |
 
 The sizing choice and the counts for one, two and three slots are in
 [runs/sizing.rst](runs/sizing.rst). Every run is listed in
@@ -127,9 +129,10 @@ The sizing choice and the counts for one, two and three slots are in
   on outline 2 (2.89% on the first outline, 2.2554% with the second
   outline's derived grid). The third attempt, register-file columns centred on
   the mesh, read 1.9864% on the routed base and 2.3679% on the routed final
-  revision; with the M6 straps at M8's pitch the same final database read
-  1.850% in a probe outside the flow. Neither revision's cluster has been
-  signed off on the new grid. The drop is computed at the register files' own
+  revision; with the M6 straps at M8's pitch as well, the routed databases
+  read 1.9713% and 1.8534% (sign-off's drop check alone, before the ECO).
+  Neither revision's cluster has been through its ECO or signed off on the
+  new grid, so the pending row stays. The drop is computed at the register files' own
   4.97 mW, above the requirements' figures, so it is an upper bound.
 - The ECO's router leaves 489 violations on this outline, which the route
   repair clears in one round. Its iterations after the fourth take no time,

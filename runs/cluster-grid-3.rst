@@ -108,6 +108,10 @@ sign-off figures should stay close to these.
 The base's congestion map after global route (above) is the same as on
 outline 2: the strip's centre at 80 to 100% of its capacity and nowhere over.
 
+.. image:: cluster_grid3_routed.png
+
+The base cluster routed in detail on the new grid, before the ECO.
+
 Not done
 --------
 

@@ -108,6 +108,35 @@ sign-off figures should stay close to these.
 The base's congestion map after global route (above) is the same as on
 outline 2: the strip's centre at 80 to 100% of its capacity and nowhere over.
 
+The final revision's ECO routed clean (its router went from 5,040 violations
+to 0), so its route repair and slew round found nothing to do. Its sign-off
+(``signoff run signoff/cluster-final.toml --record``, commit d1edc25's flow)
+gave ``SIGNOFF FAIL cluster-final (not signed off): 26 passed; failed:
+structure, frozen, slack, clocks``:
+
+=============================== ====================================================
+Figure                          Value
+=============================== ====================================================
+Static drop                     VDD pass, VSS 1.8531% (13.0 mV), pass
+Setup, SS                       **-0.4 ps**, one of 12,203 endpoints
+                                (``u_cmp/fold_step[0]`` to ``u_cmp/u_add/s1_shift[1]``)
+Hold, FF                        +8.6 ps
+Clock                           skew 73.1 ps, port skew 45.6 ps; **slew 73.8 ps**
+                                at TT against 60 ps on ``u_load/load_data[50]/CLK``,
+                                one of 5,511 pins
+Die area                        73,705 um2 (goal passed)
+Wire                            384,757 um, of it 1,373 um on M7
+DRC, LVS, equivalence, gatesim  pass
+Bench, coverage, mutants        pass (survivors 4 and 19)
+=============================== ====================================================
+
+``structure`` failed on the configuration: it allowed four ``cmp_data`` bits
+as constant outputs, which they are not in this revision, since the sum word
+of a reduction drives every bit. The entry is removed, and ``--only
+design,structure`` then passed. ``frozen`` could not run, because the base
+cluster's ECO database, which it compares against, was being rebuilt. The
+setup miss and the clock slew pin need an ECO round on this database.
+
 .. image:: cluster_grid3_routed.png
 
 The base cluster routed in detail on the new grid, before the ECO.
@@ -115,6 +144,7 @@ The base cluster routed in detail on the new grid, before the ECO.
 Not done
 --------
 
-The ECO, route repair, slew round and sign-off of both clusters on this grid
-have not run, so these drops are of the routed databases, not of the layouts
-that will be signed off.
+The base cluster's ECO ran into DRT-1231 again and routed twice; its route
+repair was running when the session had to land, so the base has not been
+signed off on this grid. The final revision's setup miss of 0.4 ps and its
+one clock pin at 73.8 ps are open.

@@ -35,6 +35,42 @@ cluster,setup_slack_ns,0.011545
 cluster,synth_cells,31496
 cluster,timed_endpoints,22380
 cluster,wire_length_um,347327
+cluster-final,bench_chained_groups_per_cycle,3.2
+cluster-final,bench_chained_vd_groups_per_cycle,3.2
+cluster-final,bench_chained_vd_window_end_ns,8057.5
+cluster-final,bench_chained_vd_window_start_ns,6946.5
+cluster-final,bench_chained_vs2_groups_per_cycle,3.2
+cluster-final,bench_chained_vs2_window_end_ns,6595.5
+cluster-final,bench_chained_vs2_window_start_ns,5484.5
+cluster-final,bench_chained_window_end_ns,4560.1
+cluster-final,bench_chained_window_start_ns,2338.1
+cluster-final,bench_compare_use_elements_per_cycle,6.184
+cluster-final,bench_compare_use_window_end_ns,10988.3
+cluster-final,bench_compare_use_window_start_ns,8766.3
+cluster-final,bench_cycles,9338
+cluster-final,bench_dense_elements_per_cycle,8
+cluster-final,bench_dense_window_end_ns,4417.9
+cluster-final,bench_dense_window_start_ns,1751.5
+cluster-final,bench_load_drain_groups_per_cycle,0.97
+cluster-final,bench_sparse_compare_use_groups_per_cycle,2.912
+cluster-final,bench_sparse_compare_use_window_end_ns,14555.8
+cluster-final,bench_sparse_compare_use_window_start_ns,13444.8
+cluster-final,bench_sparse_groups_per_cycle,4
+cluster-final,bench_sparse_window_end_ns,8015.3
+cluster-final,bench_sparse_window_start_ns,5348.9
+cluster-final,cell_area_um2,5224.39
+cluster-final,core_area_um2,72465.7
+cluster-final,die_area_um2,73705
+cluster-final,excepted_endpoints,4192
+cluster-final,exceptions,10
+cluster-final,hold_slack_ns,0.008566
+cluster-final,max_delays_ns,5.661
+cluster-final,period_ns,1.111
+cluster-final,power_mw,173.525
+cluster-final,setup_slack_ns,-0.000378
+cluster-final,synth_cells,35127
+cluster-final,timed_endpoints,24858
+cluster-final,wire_length_um,384757
 lane,bench_chained_groups_per_cycle,3.2
 lane,bench_chained_vd_groups_per_cycle,3.2
 lane,bench_chained_vd_window_end_ns,8057.5

@@ -77,12 +77,8 @@ from = ["u_reset.u_apb_sync.stage[1]", "u_reset.u_core_sync.stage[1]"]
 modes = ["func"]
 reason = "each domain sees the other's synchronized reset through a two-flop synchronizer of its own, so that the handshake restarts cleanly"
 
-# Ports that the base revision leaves constant or unread
-[[allow]]
-what = "constant_output"
-names = ["cmp_data[14]", "cmp_data[15]", "cmp_data[22]", "cmp_data[23]"]
-reason = "bits of the completion word that the interface specifies as 0, beside the six-bit code"
-
+# Inputs that the interface leaves unread. No output is constant here: the sum word of a
+# reduction drives every bit of cmp_data.
 [[allow]]
 what = "unread_input"
 names = ["seq_op[26]", "seq_op[27]", "seq_op[28]", "seq_op[29]", "seq_op[30]", "seq_op[31]", "seq_op[72]", "seq_op[73]", "seq_op[74]", "seq_op[75]", "seq_op[76]", "seq_op[77]", "seq_op[78]", "seq_op[79]", "seq_op[80]", "seq_op[81]", "seq_op[82]", "seq_op[83]", "seq_op[84]", "seq_op[85]", "seq_op[86]", "seq_op[87]", "seq_op[88]", "seq_op[89]", "seq_op[90]", "seq_op[91]", "seq_op[92]", "seq_op[93]", "seq_op[94]", "seq_op[95]"]

@@ -43,8 +43,9 @@ cluster's M7 tracks reserved for the chip by routing obstructions
   passed`, with `--record`). On the first of the grid changes above, the
   final cluster routed clean in detail, and sign-off's drop check alone read
   2.3679% on VSS, the cause of the second change. Routed again on both
-  changes, with no violation, it read 1.8534% (VDD 1.4706%); its ECO and
-  sign-off have not run
+  changes, with no violation, it read 1.8534% (VDD 1.4706%). Its ECO routed
+  clean and its sign-off failed on a setup miss of 0.4 ps at one endpoint,
+  one clock pin's slew and a configuration entry, with the drop passing
   ([final-revision-1](runs/final-revision-1.rst),
   [cluster-grid-3](runs/cluster-grid-3.rst)).
 - No `make signoff` has run from a clean checkout on this outline, and
@@ -117,7 +118,8 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | 94d42f2 |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
 | Cluster layout | routed and signed off | new grid: global route +30.2 ps, no overflow, detailed route 0 violations (73 min); ECO and sign-off not run | [cluster-grid-3](runs/cluster-grid-3.rst) | be5b505 |
-| Cluster static IR drop | 2.25% | detailed-routed database before the ECO: columns on the mesh alone VSS 2.3679% (**missed**); with M6 at M8's pitch VDD 1.4706%, VSS 1.8534% (not yet of a signed-off layout) | `signoff --only ir` | fa3dc73; be5b505 |
+| Cluster static IR drop | 2.25% | detailed-routed database before the ECO: columns on the mesh alone VSS 2.3679% (**missed**); with M6 at M8's pitch, after the ECO, VSS 1.8531%, pass | `signoff --only ir`; `signoff` cluster-final | fa3dc73; d1edc25 |
+| Cluster sign-off | SIGNOFF PASS | `SIGNOFF FAIL cluster-final: 26 passed; failed: structure, frozen, slack, clocks`: setup **-0.4 ps** on one endpoint, one clock pin at **73.8 ps** slew (TT, limit 60), a configuration entry since removed, and `frozen` without the base's database; hold +8.6 ps, DRC, LVS, drop pass | `signoff` cluster-final --record ([cluster-grid-3](runs/cluster-grid-3.rst)) | d1edc25 |
 
 The sizing choice and the counts for one, two and three slots are in
 [runs/sizing.rst](runs/sizing.rst). Every run is listed in

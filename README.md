@@ -117,7 +117,7 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Lane setup and hold | no negative slack, 8 ps hold at the lane | +24.7 ps SS, +8.7 ps FF | `signoff` lane-final | 94d42f2 |
 | Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | 94d42f2 |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
-| Cluster layout | routed and signed off | new grid: global route +30.2 ps, no overflow, detailed route 0 violations (73 min); ECO and sign-off not run | [cluster-grid-3](runs/cluster-grid-3.rst) | be5b505 |
+| Cluster layout | routed and signed off | new grid: global route +30.2 ps, no overflow, detailed route 0 violations (73 min); the ECO routed clean | [cluster-grid-3](runs/cluster-grid-3.rst) | be5b505 |
 | Cluster static IR drop | 2.25% | detailed-routed database before the ECO: columns on the mesh alone VSS 2.3679% (**missed**); with M6 at M8's pitch, after the ECO, VSS 1.8531%, pass | `signoff --only ir`; `signoff` cluster-final | fa3dc73; d1edc25 |
 | Cluster sign-off | SIGNOFF PASS | `SIGNOFF FAIL cluster-final: 26 passed; failed: structure, frozen, slack, clocks`: setup **-0.4 ps** on one endpoint, one clock pin at **73.8 ps** slew (TT, limit 60), a configuration entry since removed, and `frozen` without the base's database; hold +8.6 ps, DRC, LVS, drop pass | `signoff` cluster-final --record ([cluster-grid-3](runs/cluster-grid-3.rst)) | d1edc25 |
 

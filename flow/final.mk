@@ -166,8 +166,9 @@ $(CLUSTER_FINAL_STAMPS)/eco-$(CLUSTER_FINAL_ECO_HASH): $(CLUSTER_FINAL_STAMPS)/f
 	cp $(CLUSTER_FINAL_ECO_RESULTS)/6_1_fill.sdc $(CLUSTER_FINAL_ECO_RESULTS)/6_1_eco.sdc
 	touch $@
 
-CLUSTER_FINAL_ECO_DONE := $(CLUSTER_FINAL_STAMPS)/ecoslew-$(call flow_text_hash,$(CLUSTER_FINAL_ECO_HASH) $(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl))
 $(eval $(call eco_route_fix,$(CLUSTER_FINAL_STAMPS),$(CLUSTER_FINAL_STAMPS)/eco-$(CLUSTER_FINAL_ECO_HASH),$(CLUSTER_FINAL_ECO_HASH),CLUSTER_FINAL_ORFS_ECO,$(CLUSTER_FINAL_ECO_RESULTS),$(CLUSTER_FINAL_WORK)/reports/asap7/cluster/eco))
+$(eval $(call eco_close,$(CLUSTER_FINAL_STAMPS),$(CLUSTER_FINAL_ECO_HASH),CLUSTER_FINAL_ORFS_ECO,$(CLUSTER_FINAL_ECO_RESULTS),$(CLUSTER_FINAL_WORK)/reports/asap7/cluster/eco))
+CLUSTER_FINAL_ECO_DONE := $(CLUSTER_FINAL_STAMPS)/ecoclose-$(call flow_text_hash,$(CLUSTER_FINAL_ECO_HASH) $(ECO_CLOSE_SETTINGS) $(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_close.tcl))
 
 .PHONY: cluster-final-synth cluster-final-floorplan cluster-final-place cluster-final-cts cluster-final-grt cluster-final-route cluster-final-eco
 cluster-final-synth: $(CLUSTER_FINAL_STAMPS)/synth-$(CLUSTER_FINAL_SYNTH_HASH)

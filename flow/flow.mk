@@ -291,6 +291,7 @@ $(1)/ecofix-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_route
 
 $(1)/ecoslew-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl)): $(1)/ecofix-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_route_fix.tcl))
 	rm -f $(1)/ecoslew-* $(6)/eco_slew_drc.rpt
+	rm -rf $(5)/slew
 	$$($(4)) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
 	if [ -e $(6)/eco_slew_drc.rpt ]; then \
 	  $$($(4)) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_route_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_slew_route_fix \
@@ -302,8 +303,35 @@ $(1)/ecoslew-$$(call flow_text_hash,$(3) $$(call flow_hash,flow/scripts/eco_rout
 	touch $$@
 endef
 
-CLUSTER_ECO_DONE := $(CLUSTER_STAMPS)/ecoslew-$(call flow_text_hash,$(CLUSTER_ECO_HASH) $(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl))
+# Closing round (eco_close.tcl) after the slew round, on its extracted result, which it saves
+# in slew/ on its first run and starts from each time: clock sinks over ECO_CLOCK_SLEW ps at SS
+# (73.8 ps at TT against sign-off's 60 is 80.1 at SS) move to a nearer leaf net, and setup
+# misses get sizing only. With nothing to repair the slew round's result stands.
+ECO_CLOSE_SETTINGS := ECO_CLOCK_SLEW=60 ECO_CLOCK_SKEW=10 ECO_CLOCK_FANOUT=20 ECO_CLOSE_SETUP_MARGIN=10
+ECO_CLOSE_FILES := 6_final.odb 6_final.spef 6_final.gds 6_final.def 6_final.v 6_1_fill.odb 6_1_fill.sdc
+
+# (stamps, ECO stamp's hash, ECO command, results, reports)
+define eco_close
+$(1)/ecoclose-$$(call flow_text_hash,$(2) $(ECO_CLOSE_SETTINGS) $$(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_close.tcl)): $(1)/ecoslew-$$(call flow_text_hash,$(2) $$(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl))
+	rm -f $(1)/ecoclose-* $(5)/eco_close_drc.rpt
+	if [ ! -d $(4)/slew ]; then \
+	  mkdir $(4)/slew.new && for f in $(ECO_CLOSE_FILES); do cp $(4)/$$$$f $(4)/slew.new/ || exit 1; done && \
+	  mv $(4)/slew.new $(4)/slew; \
+	fi
+	$$($(3)) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close $(ECO_CLOSE_SETTINGS)
+	if [ -e $(5)/eco_close_drc.rpt ]; then \
+	  $$($(3)) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_route_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_close_route_fix \
+	    ECO_ROUTE_REPORT=$(5)/eco_close_drc.rpt && \
+	  $$($(3)) do-6_report do-gds; \
+	else \
+	  for f in $(ECO_CLOSE_FILES); do cp $(4)/slew/$$$$f $(4)/$$$$f || exit 1; done; \
+	fi
+	touch $$@
+endef
+
 $(eval $(call eco_route_fix,$(CLUSTER_STAMPS),$(CLUSTER_STAMPS)/eco-$(CLUSTER_ECO_HASH),$(CLUSTER_ECO_HASH),CLUSTER_ORFS_ECO,$(CLUSTER_ECO_RESULTS),$(CLUSTER_WORK)/reports/asap7/cluster/eco))
+$(eval $(call eco_close,$(CLUSTER_STAMPS),$(CLUSTER_ECO_HASH),CLUSTER_ORFS_ECO,$(CLUSTER_ECO_RESULTS),$(CLUSTER_WORK)/reports/asap7/cluster/eco))
+CLUSTER_ECO_DONE := $(CLUSTER_STAMPS)/ecoclose-$(call flow_text_hash,$(CLUSTER_ECO_HASH) $(ECO_CLOSE_SETTINGS) $(call flow_hash,flow/scripts/eco_route_fix.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_close.tcl))
 
 .PHONY: cluster-eco
 cluster-eco: $(CLUSTER_ECO_DONE)

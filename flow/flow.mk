@@ -17,8 +17,11 @@ FLOW_CORES := 4
 FLOW_BACK_CORES := 8
 CLUSTER_BACK_CORES := 7
 
-flow_hash = $(firstword $(shell cat $(1) /dev/null 2>/dev/null | sha256sum))
-flow_text_hash = $(firstword $(shell echo '$(1)' | sha256sum))
+# Stages are named by the hash of their inputs' content. A shell that fails to start gives
+# make an empty result, which would name a stage that was never built, so it stops make.
+flow_checked = $(if $(1),$(1),$(error flow: no hash of "$(2)": the shell gave nothing))
+flow_hash = $(call flow_checked,$(firstword $(shell cat $(1) /dev/null 2>/dev/null | sha256sum)),$(1))
+flow_text_hash = $(call flow_checked,$(firstword $(shell echo '$(1)' | sha256sum)),$(1))
 
 RTL_COMMON := rtl/common/vlc_pkg.sv $(filter-out rtl/common/vlc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 LANE_RTL ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))

@@ -205,8 +205,19 @@ earliest stand about 50 ps ahead of it. Flat timing across the hierarchy then
 reads a skew of roughly the top's own spread plus the lane's. On the second
 outline it read 106.4 ps at SS over 22,204 registers (the top's own 106.4 ps,
 the lanes' 73.6 ps, their mean 19.5 ps before the top's), against 135.9 ps in
-full run 2. This spread is expected and is not a balancing error, and it cost
-no margin: flat setup was +13.0 ps at SS and flat hold +8.2 ps at FF. Paths across a lane pin are budgeted with both
+full run 2. On the third grid it reads 128.2 ps over 22,204 registers in the
+base (top 102.6 ps, lanes 87.3 ps) and 111.7 ps over 24,525 in the final
+revision. This spread is expected and is not a balancing error, and it cost
+no margin: flat setup was +13.0 ps at SS and flat hold +8.2 ps at FF on the
+second outline, and +6.5 and +7.4 ps (base) and +14.5 and +8.6 ps (final
+revision) on the third grid.
+
+A register's clock pin is held to sign-off's 60 ps of slew at TT. The tree
+builder can leave a register on a leaf net whose buffer stands far away; a
+closing round after the routed ECO moves any clock pin over 60 ps at SS (about
+55 ps at TT) to the nearest leaf net of the same gate or port, with the same
+inversions, a driver arrival within 10 ps of its own and at most 20 sinks
+(``flow/scripts/eco_close.tcl``). Paths across a lane pin are budgeted with both
 trees included, the cluster's sign-off times them with the lanes' views, which
 carry the lane's clock tree delays, and flat timing checks them across the
 hierarchy.

@@ -40,6 +40,9 @@ grid-3 final clus.  routed    +30.5      0         --     0         0     73,705
 grid-3b cluster     routed    +31.6      0         --     0         0     73,705 (die) :doc:`cluster-grid-3` (M6 at 6 um; ir alone: VSS 1.9713%)
 grid-3b final clus. routed    +30.2      0         --     0         0     73,705 (die) :doc:`cluster-grid-3` (M6 at 6 um; ir alone: VSS 1.8534%)
 grid-3b final clus. signoff   -0.4       -0.4      +8.6   0         0     73,705 (die) :doc:`cluster-grid-3` (SIGNOFF FAIL: slack, clock slew, config)
+close-1 cluster     signoff   +6.5       0         +7.4   0         0     73,705 (die) :doc:`cluster-close-1` (only ir: remove the pending row)
+close-1 cluster     signoff   +6.5       0         +7.4   0         0     73,705 (die) :doc:`cluster-close-1` (SIGNOFF PASS; VSS 1.9713%)
+close-1 final clus. signoff   +10.4      0         +8.6   0         0     73,705 (die) :doc:`cluster-close-1` (closing round; SIGNOFF PASS)
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

@@ -8,53 +8,52 @@ FP32 or INT32 elements in four register-file macros and packs the active
 elements of each group into two issue slots, so an operation takes time in
 proportion to its active elements. The block repeats 128 times on the chip.
 
-![Routed cluster](runs/cluster_outline2_routed.png)
+![Signed-off cluster](runs/cluster_signoff.png)
 
-The routed cluster on the second outline (383.94 x 191.97 um): the control
-strip along the north edge, the load buffer and store queue macros in the
-west column, and the four lanes (81 x 157.68 um each,
+The base cluster as signed off on its third grid (383.94 x 191.97 um): the
+control strip along the north edge, the load buffer and store queue macros in
+the west column, and the four lanes (81 x 157.68 um each,
 [final revision's routed lane](runs/lane_final_revision_routed.png)) in one
-row below, with the reserved M7 bands free over them.
+row below, with the reserved M7 bands free over them
+([final revision's cluster](runs/cluster_final_signoff.png)).
 
-**Status: not signed off.** Both revisions are laid out in the second
-outline, sized to the plan's 44% lane utilization: the lane at
+**Status: signed off level by level, not yet released.** `signoff` gives
+SIGNOFF PASS at all four levels, each on a database built step by step in one
+build folder: `lane`, `cluster`, `lane-final` and `cluster-final`. The project's
+own checks pass on both revisions. The clean `make signoff` that release 1.0
+needs has not finished yet, so release 1.0 has not been made. Both revisions
+use the second outline, sized to the plan's 44% lane utilization: the lane at
 81 x 157.68 um (12,772 um2 against the 12,800 um2 goal) and the cluster at
-383.94 x 191.97 um (73,705 um2 against 74,500), with a third of the
-cluster's M7 tracks reserved for the chip by routing obstructions
+383.94 x 191.97 um (73,705 um2 against 74,500). A third of the cluster's M7
+tracks is reserved for the chip by routing obstructions
 ([outline-2](runs/outline-2.rst)).
 
 - Base revision. The lane is routed at 44.00% by the plan's metric and
   signed off (`SIGNOFF PASS lane: 30 passed`, on the outline-2 lane). The
-  cluster on outline 2 (commit b67acb0) signed off with `SIGNOFF OPEN
-  cluster (not signed off): 30 passed; open: ir`: the one miss was the VSS
-  drop, 2.2554% against 2.25% ([cluster-outline-2](runs/cluster-outline-2.rst)).
-  The cluster's floorplan and grid have changed since for that drop
-  ([cluster-grid-3](runs/cluster-grid-3.rst)): the register-file columns
-  stand 1.08 um further east, centred on the mesh (commit fa3dc73), and the
-  top's M6 straps run at M8's pitch (commit be5b505). On the first of the two
-  changes, sign-off's drop check alone read 1.9864% on the detailed-routed
-  base cluster, and on both 1.9713% (VDD 1.4283%). The cluster is routed in
-  detail on both changes with no violation; its ECO and sign-off have not
-  run.
+  cluster is signed off on its third grid (`SIGNOFF PASS cluster: 30
+  passed`, [cluster-close-1](runs/cluster-close-1.rst)). On that grid the
+  register-file columns are centred on the mesh (commit fa3dc73) and the top's
+  M6 straps run at M8's pitch (commit be5b505,
+  [cluster-grid-3](runs/cluster-grid-3.rst)). The VSS drop, missed by 0.005
+  points on outline 2, is 1.9713% there.
 - Final revision (masked sum reductions). Built by make from the patches in
   `eco/final/`, in the base's outline, pins, macro places and grid, which
   its floorplans copy from the base's databases. The final lane is routed at
   47.12% (at most 48%) and signed off (`SIGNOFF PASS lane-final: 29
-  passed`, with `--record`). On the first of the grid changes above, the
-  final cluster routed clean in detail, and sign-off's drop check alone read
-  2.3679% on VSS, the cause of the second change. Routed again on both
-  changes, with no violation, it read 1.8534% (VDD 1.4706%). Its ECO routed
-  clean and its sign-off failed on a setup miss of 0.4 ps at one endpoint,
-  one clock pin's slew and a configuration entry, with the drop passing
-  ([final-revision-1](runs/final-revision-1.rst),
-  [cluster-grid-3](runs/cluster-grid-3.rst)).
-- No `make signoff` has run from a clean checkout on this outline, and
-  release 1.0 has not been made.
+  passed`). The final cluster is signed off on the third grid (`SIGNOFF
+  PASS cluster-final: 30 passed`, `frozen` against the base's database
+  included). It first failed on a setup miss of 0.4 ps at one endpoint and on
+  one clock pin at 73.8 ps of slew. A closing round after the ECO's slew round
+  (`flow/scripts/eco_close.tcl`, commit 1f85e14) fixed both
+  ([cluster-close-1](runs/cluster-close-1.rst)).
+- A clean `make -j2 signoff SIGNOFF_ARGS=--record` of commit a4f233b was
+  started in an empty build folder. It takes longer than one session, because
+  each cluster spends two to three hours in its ECO chain. It resumes by
+  content hash.
 
-The figures below name the commit of the flow that made them. They were
-built step by step in one build folder, not by one clean `make signoff`. The
-cluster's figures in the base table come from the outline-2 layout of commit
-b67acb0, which the grid changes above have replaced.
+The figures below name the commit of the flow or configuration that made
+them. They were built step by step in one build folder, not by one clean
+`make signoff`.
 
 RTL was frozen at commit 6788ada; two changes
 followed, each with its reason from the first whole cluster sign-off
@@ -75,33 +74,33 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Dense workload | at least 7.6 elements a cycle | 8.0 | `signoff` bench, lane and cluster | b67acb0 |
-| Sparse workload | at least 3.8 groups a cycle | 4.0 | `signoff` bench | b67acb0 |
-| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | `signoff` bench `chain` | b67acb0 |
-| Bench against the model | every run passes | bench 15 of 15 (lane), 16 of 16 (cluster); gatesim 24 of 24 at the cluster | `signoff` lane and cluster, [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
-| Mutants | 85% of 30, 70% of 20 in control | cluster and lane pass (survivors listed in `signoff/pending`) | `signoff` mutants | b67acb0 |
-| Line and branch coverage | 90% | lane 100% lines, 99.6% branches; cluster 99.3%, 99.1% | `signoff` coverage | bc9aead |
+| Dense workload | at least 7.6 elements a cycle | 8.0 | `signoff` bench, lane and cluster | a4f233b |
+| Sparse workload | at least 3.8 groups a cycle | 4.0 | `signoff` bench | a4f233b |
+| Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | `signoff` bench `chain` | a4f233b |
+| Bench against the model | every run passes | bench 15 of 15 (lane), 16 of 16 (cluster); gatesim 24 of 24 at the cluster | `signoff` lane and cluster, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
+| Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; lane passes (survivors listed in `signoff/pending`) | `signoff` mutants | a4f233b |
+| Line and branch coverage | 90% | lane 100% lines, 99.6% branches (bc9aead); cluster 99.28%, 99.14% | `signoff` coverage | a4f233b |
 | Lane setup, SS, routed | no negative slack | +23.8 ps | `signoff` lane, [outline-2](runs/outline-2.rst) | 1b3b57f |
 | Lane hold, FF, routed | at least 8 ps at the lane | +10.3 ps | `signoff` lane | 1b3b57f |
 | Lane clock | skew within 55 ps, slew at most 60 ps | 24.3 ps skew, 17.2 ps slew, port skew 10.7 ps at SS | `signoff` lane clocks | 1b3b57f |
 | Lane utilization, plan's metric | 44% | 44.00% | `make lane-layout-checks` (bounds 43.5 to 44.5%) | 5355ec8 |
 | Lane die area | at most 12,800 um2 | 12,772 um2, goal passed | `signoff` lane goals | 1b3b57f |
 | Lane static IR drop | 0.75% | 0.251% VDD, 0.293% VSS | `signoff` lane ir | 1b3b57f |
-| Cluster setup, SS, routed | no negative slack | +11.5 ps | `signoff` cluster, [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
-| Cluster hold, FF, routed | no negative slack | +8.2 ps | `signoff` cluster | b67acb0 |
-| Cluster clock | within sign-off's clock limits | skew 82.7 ps over the top's registers, insertion 378.1 ps, slew 31.8 ps, port skew 50.0 ps | `signoff` cluster clocks | b67acb0 |
-| Cluster die area | at most 74,500 um2 | 73,705 um2, goal passed | `signoff` cluster goals | b67acb0 |
-| M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 bands; no M7 shape in them among 26,489 on the routed GDS; the abstract leaves exactly them free | `make cluster-layout-checks` | b67acb0 |
-| Cluster global route (R4) | no overflow in the north strip | 0 on every layer, 411,198 um ([map](runs/cluster_congestion.png)) | [outline-2](runs/outline-2.rst) | 1b3b57f |
-| Cluster detailed route | no router violation | 0 (49 min); the ECO's router left 489, the route repair 0, the slew round 0 | [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
-| Cluster DRC, LVS, equivalence | clean | pass (DRC on 156 of 780 windows, as sign-off draws them) | `signoff` cluster | b67acb0 |
-| Cluster slew and capacitance | within Liberty's and the SDC's limits | pass after the slew round (the route repair had left place5651/Y at 0.3399 ns against 0.32) | `signoff` cluster electrical, [cluster-outline-2](runs/cluster-outline-2.rst) | b67acb0 |
-| Cluster static IR drop at the bumps | 2.25% | VDD 2.17%; VSS 2.2554%: **missed** by 0.005 points, register files at their own 4.97 mW (above the requirements' 4 and 3 mW). New grid, detailed-routed database before the ECO: VDD 1.4283%, VSS 1.9713% (not yet of a signed-off layout) | `signoff` cluster ir; `signoff --only ir` ([cluster-grid-3](runs/cluster-grid-3.rst)) | b67acb0; be5b505 |
-| SLVT share | at most 35% of cells | lane 25.9%, cluster top 12.8% | `vt_mix.tcl` | b67acb0 |
-| Flat timing across the hierarchy | no negative slack | setup +13.0 ps at SS, hold +8.2 ps at FF, every mode and corner, nothing unlinked or unannotated | `make flat-timing` | b67acb0 |
-| Clock across the hierarchy | skew and insertion reported | SS, `func`: 106.4 ps skew over 22,204 registers; top mean 378.1 ps, lanes' mean 358.6 ps (135.9 ps in full run 2) | `make flat-timing` | b67acb0 |
-| Scan shift | every chain shifts | lane 4 chains (longest 1,083), cluster 20 chains, 22,214 flops (longest 1,613, 3,290 shift cycles) pass; broken copies fail | `make scan-shift` | b67acb0 |
-| Four-state reset | no unknown control output | pass | `make reset-x` (CI) | b67acb0 |
+| Cluster setup, SS, routed | no negative slack | +6.5 ps | `signoff` cluster, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
+| Cluster hold, FF, routed | no negative slack | +7.4 ps | `signoff` cluster | a4f233b |
+| Cluster clock | within sign-off's clock limits | slew 22.9 ps at TT, port skew 24.7 ps at SS, mean arrival 419.2 ps at SS | `signoff` cluster clocks | a4f233b |
+| Cluster die area | at most 74,500 um2 | 73,705 um2, goal passed | `signoff` cluster goals | a4f233b |
+| M7 reserved for the chip | a third of the tracks, in the layout and the abstract | 2,057 of 5,999 tracks (34.3%) in 121 bands; no M7 shape in them among 27,469 on the routed GDS; the abstract leaves exactly them free | `make cluster-layout-checks` | a4f233b |
+| Cluster global route (R4) | no overflow in the north strip | 0 on every layer, +31.6 ps, 408,403 um on the third grid; 0 and 411,198 um on outline 2 ([map](runs/cluster_congestion.png)) | [cluster-grid-3](runs/cluster-grid-3.rst), [outline-2](runs/outline-2.rst) | be5b505 |
+| Cluster detailed route | no router violation | 0 (71 min); the ECO's router left 536, the route repair 0; the slew and closing rounds had nothing to repair | [cluster-grid-3](runs/cluster-grid-3.rst), [cluster-close-1](runs/cluster-close-1.rst) | 1f85e14 |
+| Cluster DRC, LVS, equivalence | clean | pass (DRC deck of 258 rules) | `signoff` cluster | a4f233b |
+| Cluster slew and capacitance | within Liberty's and the SDC's limits | pass, worst place5584/Y 0.286 ns against 0.32 at SS | `signoff` cluster electrical | a4f233b |
+| Cluster static IR drop at the bumps | 2.25% | VDD 1.4283%, VSS 1.9713%, register files at their own 4.97 mW (above the requirements' 4 and 3 mW, so an upper bound); outline 2 had missed at 2.2554% | `signoff` cluster ir, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
+| SLVT share | at most 35% of cells | lane 25.9%, cluster top 12.7% | `vt_mix.tcl` | a4f233b |
+| Flat timing across the hierarchy | no negative slack | setup +6.5 ps at SS, hold +7.4 ps at FF, every mode and corner, nothing unlinked or unannotated | `make flat-timing` | a4f233b |
+| Clock across the hierarchy | skew and insertion reported | SS, `func`: 128.2 ps skew over 22,204 registers; top mean 419.2 ps, lanes' mean 398.0 ps (106.4 ps on outline 2, 135.9 ps in full run 2) | `make flat-timing` | a4f233b |
+| Scan shift | every chain shifts | lane 4 chains (longest 1,083), cluster 20 chains, 22,214 flops (longest 1,613, 3,290 shift cycles) pass; broken copies fail | `make scan-shift` | a4f233b |
+| Four-state reset | no unknown control output | pass | `make reset-x` (CI) | a4f233b |
 | Lane size | planned 33,145 cells (the requirements' estimate was about 26,000) | 37,616 synthesized, sign-off's count | `signoff` size | 16ea8af |
 | Top size | planned 28,842 cells (the requirements' estimate was about 12,000) | 31,496 synthesized, sign-off's count | `signoff` size | 16ea8af |
 
@@ -112,14 +111,19 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Reductions against the model | every run passes, FP32 bit for bit | bench 15 of 15 (lane), 16 of 16 (cluster), with five reduction runs chained onto base runs | `make function-final` (CI), `signoff` lane-final, `signoff` cluster-final bench | 94d42f2 (lane), 3c67539 (cluster) |
 | Unit tests in the final tree | pass | lane 470 ops, slot, top 22 of 22, topb, model 14,200 checks | `make -C build/final/tests/unit/...` | fa8caee |
 | Coverage and mutants | as for the base | lane 100% lines, 99.7% branches, mutants pass (survivors are the base's); cluster 99.43% lines, 99.34% branches, mutants 28/30 and 20/20 (survivors 4 and 19 listed in `signoff/pending`; 108 is caught by the core reset on a full store queue) | `signoff` lane-final; `signoff` cluster-final bench, coverage, mutants | 3c67539 |
-| Outline, pins, macro places, grid | equal to the base's | `frame_check` pass on the floorplan and the routed lane; `[frozen]` pins, pin order and outline pass at the lane | `make lane-final-layout-checks`, `signoff` lane-final | 94d42f2 |
+| Outline, pins, macro places, grid | equal to the base's | `frame_check` pass on the floorplans and the routed layouts of both levels; `[frozen]` pins, pin order and outline pass at the lane and the cluster | `make final-layout-checks`, `signoff` lane-final and cluster-final | a4f233b |
 | Lane utilization, plan's metric | at most 48% | 47.12% | `make lane-final-layout-checks` | 94d42f2 |
 | Lane setup and hold | no negative slack, 8 ps hold at the lane | +24.7 ps SS, +8.7 ps FF | `signoff` lane-final | 94d42f2 |
 | Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | 94d42f2 |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
-| Cluster layout | routed and signed off | new grid: global route +30.2 ps, no overflow, detailed route 0 violations (73 min); the ECO routed clean | [cluster-grid-3](runs/cluster-grid-3.rst) | be5b505 |
-| Cluster static IR drop | 2.25% | detailed-routed database before the ECO: columns on the mesh alone VSS 2.3679% (**missed**); with M6 at M8's pitch, after the ECO, VSS 1.8531%, pass | `signoff --only ir`; `signoff` cluster-final | fa3dc73; d1edc25 |
-| Cluster sign-off | SIGNOFF PASS | `SIGNOFF FAIL cluster-final: 26 passed; failed: structure, frozen, slack, clocks`: setup **-0.4 ps** on one endpoint, one clock pin at **73.8 ps** slew (TT, limit 60), a configuration entry since removed, and `frozen` without the base's database; hold +8.6 ps, DRC, LVS, drop pass | `signoff` cluster-final --record ([cluster-grid-3](runs/cluster-grid-3.rst)) | d1edc25 |
+| Cluster layout | routed and signed off | global route +30.2 ps, no overflow; detailed route 0 violations (73 min); the ECO routed clean; the closing round moved one clock pin and resized 12 cells, routed clean | [cluster-grid-3](runs/cluster-grid-3.rst), [cluster-close-1](runs/cluster-close-1.rst) | 1f85e14 |
+| Cluster static IR drop | 2.25% | VDD 1.4706%, VSS 1.8531% (columns on the mesh alone had read VSS 2.3679% before the ECO, fixed by M6 at M8's pitch) | `signoff` cluster-final ir | a4f233b |
+| Cluster sign-off | SIGNOFF PASS | `SIGNOFF PASS cluster-final: 30 passed`; the run before the closing round failed on setup -0.4 ps at one endpoint and one clock pin at 73.8 ps slew at TT | `signoff` cluster-final --record, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
+| Cluster setup and hold | no negative slack | +10.4 ps at SS, +8.6 ps at FF | `signoff` cluster-final | a4f233b |
+| Cluster clock | within sign-off's clock limits | slew 27.0 ps at TT, port skew 46.0 ps at SS, mean arrival 422.2 ps at SS | `signoff` cluster-final clocks | a4f233b |
+| Flat timing and clock across the hierarchy | no negative slack | setup +14.5 ps at SS, hold +8.6 ps at FF; skew 111.7 ps over 24,525 registers at SS | `make flat-timing-final` | a4f233b |
+| Scan shift | every chain shifts | lane 4 chains (longest 1,190), cluster 20 chains of 24,535 flops (longest 1,819, 3,702 shift cycles); broken copies fail | `make scan-shift-final` | a4f233b |
+| Four-state reset, Vt mix | pass, at most 35% SLVT | pass; SLVT lane 26.2%, cluster top 10.8% | `make reset-x-final`, `vt_mix.tcl` | a4f233b |
 
 The sizing choice and the counts for one, two and three slots are in
 [runs/sizing.rst](runs/sizing.rst). Every run is listed in
@@ -127,27 +131,34 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- The cluster's VSS drop missed by 0.005 points at the west register files
-  on outline 2 (2.89% on the first outline, 2.2554% with the second
-  outline's derived grid). The third attempt, register-file columns centred on
-  the mesh, read 1.9864% on the routed base and 2.3679% on the routed final
-  revision; with the M6 straps at M8's pitch as well, the routed databases
-  read 1.9713% and 1.8534% (sign-off's drop check alone, before the ECO).
-  Neither revision's cluster has been through its ECO or signed off on the
-  new grid, so the pending row stays. The drop is computed at the register files' own
-  4.97 mW, above the requirements' figures, so it is an upper bound.
-- The ECO's router leaves 489 violations on this outline, which the route
-  repair clears in one round. Its iterations after the fourth take no time,
-  so bounding them saves nothing: the ECO's hour on the base cluster is two
-  whole passes of the router, the first stopped by DRT-1231 on a pin beside a
-  moved cell and run again (log of the outline-2 ECO). The ECO, route repair
-  and slew round together took about three hours of that build.
-- The final cluster has not been through its ECO or sign-off. `make handoff`
-  has built the views of the base lane and the final lane (both signed off)
-  and of the base cluster (sign-off OPEN on the drop), in this session's
-  build folder; the final cluster's cannot be built yet. Sign-off extracts
-  with one set of RC rules, so the SPEF files of the three corners are
-  identical.
+- The release is open: no clean `make signoff` of both revisions has
+  finished on this outline, and `signoff run --release` has not run. Every
+  figure above is from step-by-step builds in one build folder.
+- The cluster's VSS drop was closed at the third attempt
+  ([cluster-grid-3](runs/cluster-grid-3.rst)): 1.9713% in the base and
+  1.8531% in the final revision against 2.25%. It is computed at the register
+  files' own 4.97 mW, above the requirements' figures, so it is an upper
+  bound.
+- Each cluster spends two to three hours in its ECO chain: the ECO (47 to 70
+  minutes; on the base its router stopped on DRT-1231 and ran a second whole
+  pass), the route repair (about 40 minutes when the ECO's router leaves
+  violations; 536 on the base), the slew round, and the closing round (about
+  40 minutes when it has something to repair). The ECO's estimates for the
+  nets it changes can read a path a few picoseconds better than the
+  extraction after routing; the closing round repairs what that leaves.
+- The tree builder can leave a register on a leaf net whose buffer stands far
+  away (79 um in the final cluster). The closing round moves such a clock pin
+  to a nearer leaf net; the tree stage itself has not been changed.
+- `make handoff` has built the views of all four levels from the signed-off
+  databases in the step-by-step build folder; each manifest names a sign-off
+  run that says PASS. Sign-off extracts with one set of RC rules, so the SPEF
+  files of the three corners are identical.
+- Once, make computed another name for the base cluster's closing-round stamp
+  than the one it had built a few minutes before, and the hand-off target
+  stopped on the missing stamp; run again, it computed the built name. The
+  cause was not found. A shell that fails to start would give such a name, so
+  the flow's hash functions now stop make on an empty result
+  ([cluster-close-1](runs/cluster-close-1.rst)).
 - The copy of the base's grid creates the VDD terminal before VSS, so the
   final lane's abstract lists the two supply pins in the other order.
 - `lock` needs the project's work folder around the checkout: a clone

@@ -18,12 +18,12 @@ clocking, power and test structure, and derives its main sizes and margins.
 Levels and names
 ----------------
 
-============== ============== ============ ========== =================================
-Level          Module         Sign-off     Routing    Notes
-============== ============== ============ ========== =================================
-Lane partition ``vlc_lane``   ``lane``     M1 to M6   hardened, four copies ``u_lane0`` to ``u_lane3``
-Cluster        ``vlc_cluster`` ``cluster`` M1 to M7   holds the lanes as hard macros
-============== ============== ============ ========== =================================
+================ ================= ============= ========== ===============================================
+Level            Module            Sign-off      Routing    Notes
+================ ================= ============= ========== ===============================================
+Lane partition   ``vlc_lane``      ``lane``      M1 to M6   hardened, four copies ``u_lane0`` to ``u_lane3``
+Cluster          ``vlc_cluster``   ``cluster``   M1 to M7   holds the lanes as hard macros
+================ ================= ============= ========== ===============================================
 
 The final revision, which adds masked sum reductions, runs as the variant
 ``final`` of each level (``lane-final`` and ``cluster-final``), built from a
@@ -142,7 +142,7 @@ Mask streams        eight nibbles a lane operation; forwards compare flags      
 Load reorder buffer writes at ``ld_tag``, drains in tag order, returns credits      two ``fakeregfile_128x64``, 128 valid flops
 Store queue         places lane groups in element order, sends on ``st_``           two ``fakeregfile_64x64``, enables in flops
 Completion          a table by number and lane; words in order on ``cmp_``          flops
-APB registers       control, status and counters; crossing by request and acknowledge flops
+APB registers       control, status, counters; crossing by request and acknowledge  flops
 =================== =============================================================== ==========================================
 
 Sizes

@@ -1,5 +1,5 @@
 Cluster final 3 and sign-off 3: the lanes' supply and the top's hold at the lanes
-===============================================================================
+=================================================================================
 
 The cluster was rebuilt by ``make cluster-eco`` from synthesis on the committed
 files of commit e20a74d, on the lane of lane final 4 (unchanged, flow inputs of

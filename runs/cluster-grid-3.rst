@@ -34,17 +34,17 @@ alone on each detailed-routed database before the ECO (a copy of each
 configuration with ``[files]`` pointed at the flow's ``base/6_final``)
 read:
 
-============================ =================== ===================
-Figure                       Base                Final revision
-============================ =================== ===================
-Setup at placement, ideal    +83.1 ps            -5.5 ps (21 endpoints)
-Setup at global route        +30.0 ps            +30.5 ps
-Wire at global route         412,161 um          456,232 um
-Detailed route               0 violations, 65 min 0 violations, 70 min
-VDD drop                     1.4291%             1.4719%
-VSS drop                     1.9864%, 13.9 mV    **2.3679%**, 16.6 mV
-                             at ``u_load/hold9200`` at ``clkbuf_leaf_0_clk``
-============================ =================== ===================
+============================ ======================= =====================
+Figure                       Base                    Final revision
+============================ ======================= =====================
+Setup at placement, ideal    +83.1 ps                -5.5 ps (21 endpoints)
+Setup at global route        +30.0 ps                +30.5 ps
+Wire at global route         412,161 um              456,232 um
+Detailed route               0 violations, 65 min    0 violations, 70 min
+VDD drop                     1.4291%                 1.4719%
+VSS drop                     1.9864%, 13.9 mV        **2.3679%**, 16.6 mV
+                             at ``u_load/hold9200``  at ``clkbuf_leaf_0_clk``
+============================ ======================= =====================
 
 So the base passed at this stage and the final revision, whose top draws more
 in the west column, failed at the channel's east end (19.3 um, 112.3 um).
@@ -83,18 +83,18 @@ Second layout
 Both clusters were laid out again from the new floorplan, whose M7
 reservation is unchanged.
 
-============================ =================== ===================
-Figure                       Base                Final revision
-============================ =================== ===================
-Setup at placement, ideal    +76.8 ps            +14.2 ps
-Setup at global route        +31.6 ps            +30.2 ps
-Wire at global route         408,403 um          455,482 um
-Overflow                     0                   0
-Detailed route               0 violations, 71 min 0 violations, 73 min
-Wire, routed                 344,912 um          384,464 um
-VDD drop                     1.4283%             1.4706%
-VSS drop                     1.9713%, 13.8 mV    1.8534%, 13.0 mV
-============================ =================== ===================
+============================ ======================= =====================
+Figure                       Base                    Final revision
+============================ ======================= =====================
+Setup at placement, ideal    +76.8 ps                +14.2 ps
+Setup at global route        +31.6 ps                +30.2 ps
+Wire at global route         408,403 um              455,482 um
+Overflow                     0                       0
+Detailed route               0 violations, 71 min    0 violations, 73 min
+Wire, routed                 344,912 um              384,464 um
+VDD drop                     1.4283%                 1.4706%
+VSS drop                     1.9713%, 13.8 mV        1.8534%, 13.0 mV
+============================ ======================= =====================
 
 The drops come from sign-off's ``ir`` alone on each detailed-routed database
 before the ECO, as above. Both worst VSS points are now the load register

@@ -43,6 +43,7 @@ grid-3b final clus. signoff   -0.4       -0.4      +8.6   0         0     73,705
 close-1 cluster     signoff   +6.5       0         +7.4   0         0     73,705 (die) :doc:`cluster-close-1` (only ir: remove the pending row)
 close-1 cluster     signoff   +6.5       0         +7.4   0         0     73,705 (die) :doc:`cluster-close-1` (SIGNOFF PASS; VSS 1.9713%)
 close-1 final clus. signoff   +10.4      0         +8.6   0         0     73,705 (die) :doc:`cluster-close-1` (closing round; SIGNOFF PASS)
+release-1 lanes     signoff   +23.8      0         +10.3  0         0     12,772 (die) :doc:`release-1` (clean make signoff; both lanes PASS; in progress)
 =================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

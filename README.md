@@ -46,10 +46,15 @@ tracks is reserved for the chip by routing obstructions
   one clock pin at 73.8 ps of slew. A closing round after the ECO's slew round
   (`flow/scripts/eco_close.tcl`, commit 1f85e14) fixed both
   ([cluster-close-1](runs/cluster-close-1.rst)).
-- A clean `make -j2 signoff SIGNOFF_ARGS=--record` of commit a4f233b was
-  started in an empty build folder. It takes longer than one session, because
-  each cluster spends two to three hours in its ECO chain. It resumes by
-  content hash.
+- Release run 1, a clean `make -j2 signoff SIGNOFF_ARGS=--record` of commit
+  a4f233b in an empty build folder, is in progress
+  ([release-1](runs/release-1.rst)). In it both lanes gave SIGNOFF PASS with
+  every figure equal to the step-by-step builds', and every stage so far has
+  the step-by-step build's name. It takes longer than one session, because
+  each cluster spends two to three hours in its ECO chain, and it resumes by
+  content hash. `signoff run --release` on the step-by-step databases gave
+  SIGNOFF PASS at both lanes; its cluster runs were stopped before `drc` and
+  `mutants` to give the release run their memory.
 
 The figures below name the commit of the flow or configuration that made
 them. They were built step by step in one build folder, not by one clean

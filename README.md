@@ -17,11 +17,15 @@ the west column, and the four lanes (81 x 157.68 um each,
 row below, with the reserved M7 bands free over them
 ([final revision's cluster](runs/cluster_final_signoff.png)).
 
-**Status: signed off level by level, not yet released.** `signoff` gives
-SIGNOFF PASS at all four levels, each on a database built step by step in one
-build folder: `lane`, `cluster`, `lane-final` and `cluster-final`. The project's
-own checks pass on both revisions. The clean `make signoff` that release 1.0
-needs has not finished yet, so release 1.0 has not been made. Both revisions
+**Status: release 1.0, signed off.** Release 1.0 is commit 4d1ee70. From a
+clean clone of it, with an empty build folder, `make -j2 signoff` ended with
+SIGNOFF PASS at `lane`, `cluster`, `lane-final` and `cluster-final` and every
+own check passing; `signoff run --release` at each of the four levels passed
+with nothing open, and `make handoff` built the views of both revisions from
+those databases ([release-1](runs/release-1.rst)). The run began from commit
+a4f233b and, stopped once by the out-of-memory killer and once by the end of
+a session, resumed from 4d1ee70 in the same
+folder: the commits between change no stage's inputs. Both revisions
 use the second outline, sized to the plan's 44% lane utilization: the lane at
 81 x 157.68 um (12,772 um2 against the 12,800 um2 goal) and the cluster at
 383.94 x 191.97 um (73,705 um2 against 74,500). A third of the cluster's M7
@@ -46,19 +50,15 @@ tracks is reserved for the chip by routing obstructions
   one clock pin at 73.8 ps of slew. A closing round after the ECO's slew round
   (`flow/scripts/eco_close.tcl`, commit 1f85e14) fixed both
   ([cluster-close-1](runs/cluster-close-1.rst)).
-- Release run 1, a clean `make -j2 signoff SIGNOFF_ARGS=--record` of commit
-  a4f233b in an empty build folder, is in progress
-  ([release-1](runs/release-1.rst)). In it both lanes gave SIGNOFF PASS with
-  every figure equal to the step-by-step builds', and every stage so far has
-  the step-by-step build's name. It takes longer than one session, because
-  each cluster spends two to three hours in its ECO chain, and it resumes by
-  content hash. `signoff run --release` on the step-by-step databases gave
-  SIGNOFF PASS at both lanes; its cluster runs were stopped before `drc` and
-  `mutants` to give the release run their memory.
+- Release run 1 ([release-1](runs/release-1.rst)) rebuilt every layout with
+  the step-by-step builds' stage names, both clusters' routed DEF equal byte
+  for byte, and gave every sign-off figure of the four levels again, equal
+  except the simulation's run time.
 
 The figures below name the commit of the flow or configuration that made
-them. They were built step by step in one build folder, not by one clean
-`make signoff`.
+them. They were first built step by step in one build folder; release run 1,
+a clean `make signoff` of commit 4d1ee70 (begun from a4f233b), made every
+sign-off and own-check figure again, equal.
 
 RTL was frozen at commit 6788ada; two changes
 followed, each with its reason from the first whole cluster sign-off
@@ -136,9 +136,13 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- The release is open: no clean `make signoff` of both revisions has
-  finished on this outline, and `signoff run --release` has not run. Every
-  figure above is from step-by-step builds in one build folder.
+- Release run 1 was not one uninterrupted make: a scheduling fault (two
+  cluster routes beside two cluster sign-offs) let the out-of-memory killer
+  stop a route, and the end of a session cut two ECO stages. Each cut stage
+  ran again from its beginning in the same folder; see
+  [release-1](runs/release-1.rst). Uninterrupted, it would take about five hours
+  at `make -j2`: the sum of the base cluster's stages and sign-off in this
+  run, nearly four hours of it from the detailed route on.
 - The cluster's VSS drop was closed at the third attempt
   ([cluster-grid-3](runs/cluster-grid-3.rst)): 1.9713% in the base and
   1.8531% in the final revision against 2.25%. It is computed at the register
@@ -154,16 +158,19 @@ The sizing choice and the counts for one, two and three slots are in
 - The tree builder can leave a register on a leaf net whose buffer stands far
   away (79 um in the final cluster). The closing round moves such a clock pin
   to a nearer leaf net; the tree stage itself has not been changed.
-- `make handoff` has built the views of all four levels from the signed-off
-  databases in the step-by-step build folder; each manifest names a sign-off
-  run that says PASS. Sign-off extracts with one set of RC rules, so the SPEF
+- `make handoff` has built the views of all four levels from release run
+  1's databases; each manifest names a sign-off run of that make that says
+  PASS. Sign-off extracts with one set of RC rules, so the SPEF
   files of the three corners are identical.
-- Once, make computed another name for the base cluster's closing-round stamp
-  than the one it had built a few minutes before, and the hand-off target
-  stopped on the missing stamp; run again, it computed the built name. The
-  cause was not found. A shell that fails to start would give such a name, so
-  the flow's hash functions now stop make on an empty result
-  ([cluster-close-1](runs/cluster-close-1.rst)).
+- Twice, make computed other names for the clusters' closing-round stamps
+  than the ones it had built (the same wrong name for the base cluster, in
+  two checkouts), and the hand-off targets stopped on the missing stamps
+  without writing anything; run again a few minutes later, they computed the
+  built names. The cause was not found: twenty dry runs during a sign-off
+  gave the right name, no file of the clone changed meanwhile, and leaving
+  out any one hashed file does not give the wrong name
+  ([cluster-close-1](runs/cluster-close-1.rst), [release-1](runs/release-1.rst)).
+  The flow's hash functions stop make on an empty shell result.
 - The copy of the base's grid creates the VDD terminal before VSS, so the
   final lane's abstract lists the two supply pins in the other order.
 - `lock` needs the project's work folder around the checkout: a clone

@@ -8,7 +8,8 @@
 FINAL_ROOT := build/final
 
 # RTL
-FINAL_RTL_SOURCES := $(sort $(shell find rtl -type f))
+# Python's byte-code caches are left out: they are not sources, and an import would change them.
+FINAL_RTL_SOURCES := $(sort $(shell find rtl -name __pycache__ -prune -o -type f -print))
 FINAL_RTL_HASH := $(call flow_text_hash,$(FINAL_RTL_SOURCES) $(call flow_hash,eco/final/rtl.patch $(FINAL_RTL_SOURCES)))
 FINAL_RTL_TREE := $(FINAL_ROOT)/rtl-$(FINAL_RTL_HASH)
 
@@ -21,7 +22,7 @@ $(FINAL_RTL_TREE):
 	touch $@
 
 # Bench, model and tests
-FINAL_BENCH_SOURCES := $(sort $(shell find tb model tests -type f))
+FINAL_BENCH_SOURCES := $(sort $(shell find tb model tests -name __pycache__ -prune -o -type f -print))
 FINAL_BENCH_HASH := $(call flow_text_hash,$(FINAL_BENCH_SOURCES) $(call flow_hash,eco/final/bench.patch $(FINAL_BENCH_SOURCES)))
 FINAL_BENCH_TREE := $(FINAL_ROOT)/bench-$(FINAL_BENCH_HASH)
 

@@ -12,6 +12,14 @@ LANE_VIEWS := $(REPO_ROOT)/build/flow/lane/views
 # (pre_cts.tcl). Port budgets need the built tree, so the stock repair in the tree step
 # is skipped and post_cts.tcl repairs after reading the constraints again.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder puts clock gates on the tree for macros, which it clusters by fours
+# within 315 um. At release 1.1 the top's 57 gates then came out far apart, and its latency
+# balancing put 38 delay buffers on the tree (5 of them ahead of the whole register tree),
+# so that the registers' mean arrival at SS rose from 424 to 551 ps after the tree. The
+# gates are clustered like registers instead (tens within 50 um): 5 delay buffers, a mean
+# of 425 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 50
 export PRE_CTS_TCL = $(REPO_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(REPO_ROOT)/flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

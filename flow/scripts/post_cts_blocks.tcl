@@ -30,6 +30,49 @@ proc vlc_buffer_ahead {head_name name x y} {
   $buffer setPlacementStatus PLACED
 }
 
+# Register-file clock gates of the top: a buffer of their own beside their feed
+#
+# post_cts.tcl puts each gate at its macro's pin and feeds it from the tree, which in a
+# lane is a few um away. The top's register files stand at the core's edge, 54 to 103 um
+# from the buffer that feeds their gates, and that wire on the feed net made every leaf
+# below it later (the load buffer's port registers 78 ps after the mean at SS, against
+# 50 ps in release 1.0). The gates stay at the pins; a clock buffer of their own, beside
+# the feed, drives the long wire, so the feed net sees one input pin more.
+if {[info exists ::vlc_gate_clock_pins]} {
+  set gates_by_macro [dict create]
+  foreach entry $::vlc_gate_clock_pins {
+    lassign $entry gate_name old_net inst_name pin_name
+    dict lappend gates_by_macro $inst_name $gate_name
+  }
+  dict for {inst_name gate_names} $gates_by_macro {
+    set feed_net [[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet]
+    set feed [vlc_driver $feed_net]
+    if {$feed eq ""} {
+      error "post_cts: clock gates of $inst_name have no feed"
+    }
+    set name "clkbuf_gate_[string map {/ _} $inst_name]"
+    set buffer [odb::dbInst_create $block $::vlc_buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    foreach gate_name $gate_names {
+      set clock [[$block findInst $gate_name] findITerm CLK]
+      if {[$clock getNet] ne $feed_net} {
+        error "post_cts: the clock gates of $inst_name have different feeds"
+      }
+      $clock disconnect
+      $clock connect $net
+    }
+    lassign [[$feed getInst] getLocation] fx fy
+    lassign [[$block findInst [lindex $gate_names 0]] getLocation] gx gy
+    $buffer setLocation $fx $fy
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: %s beside %s feeds the clock gates of %s, %.1f um away" $name \
+      [[$feed getInst] getName] $inst_name [expr {(abs($gx - $fx) + abs($gy - $fy)) / double($dbu)}]]
+  }
+}
+
 set mean [vlc_mean_arrival]
 
 # Insertion delay of the lane's tree

@@ -114,8 +114,8 @@ WR           10      macro write at the end of the cycle
 The scanner holds two staged groups, the current one and the next, so it
 moves between groups and between operations with no lost cycle. Its
 pick-and-update of the remaining mask is the one loop in the lane that must
-close in a single cycle. We keep it to a priority pick over four bits and a
-mask update, and register the one-hot selects in several copies, because
+close in a single cycle. It is kept to a priority pick over four bits and a
+mask update, and the one-hot selects are registered in several copies, because
 they fan out over 256 bits of operand multiplexing beside the read buses of
 four macros.
 
@@ -354,8 +354,8 @@ Duty in the workload
 
 The duty test (``make duty``) runs the testbench's ``workload`` run and counts,
 at each register file, the clock edges after reset and the rising edges that
-reach each clock pin. Before gating we counted each macro's read and write
-enables on release 1.0's RTL. With gating, every enabled cycle gets exactly
+reach each clock pin. Before gating, each macro's read and write enables
+were counted on release 1.0's RTL. With gating, every enabled cycle gets exactly
 one edge and no other cycle gets one, so the counts below are both the enable
 duty and the gated edges. The run is 9,338 cycles long, and sign-off's power
 averages over all of it. The final revision's run gives exactly the same
@@ -451,7 +451,7 @@ lane is placed. The rows north and south of the banks span the whole width. The 
 region is where the final revision's logic lands, which is why the lane is
 sized at 44% now.
 
-Utilization is measured by our own script as standard-cell area (taps,
+Utilization is measured by the project's own script as standard-cell area (taps,
 buffers and clock cells in, fill and decap out) over core area less macro
 area. Sign-off's own figure counts the macros too and reads about six points
 higher.

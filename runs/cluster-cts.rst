@@ -26,8 +26,8 @@ written from the lane after its tree, and the final ones from its routed
 database.
 
 The tree builder treats the 57 clock gates and the lanes as one macro tree, so
-we take the lanes off the clock net before the tree is built, as we do for the
-register files (``pre_cts.tcl``). After it, ``post_cts_blocks.tcl`` taps the
+the lanes leave the clock net before the tree is built, as the register files
+do (``pre_cts.tcl``). After it, ``post_cts_blocks.tcl`` taps the
 root for a trunk buffer placed at the middle of the lanes' pins, gives each lane
 pin a buffer beside it, and adds buffers ahead of a lane, or ahead of the rest of
 the top's tree, one a round, until every lane's pin arrival plus its insertion

@@ -20,7 +20,7 @@ three V6, three V7 and two V8 cuts (8.6 ohm)::
   M6,261.5640,67.8570,M6,262.2330,67.8570,4.854e-03
   M6,262.2330,67.8570,M7,262.2330,67.7430,3.276e-03
 
-We rebuilt the grid on the signed-off database and read the drop with
+The grid was rebuilt on the signed-off database and the drop read with
 sign-off's own solver settings before committing a run (one thread, about
 three minutes a net):
 

@@ -57,7 +57,7 @@ Slew                            place5651/Y 0.3399 ns and place5603/Y 0.3219 ns
                                 against 0.32 ns at SS, in both modes
 =============================== ====================================================
 
-Our own checks on this layout passed (``make cluster-layout-checks``): the
+The project's own checks on this layout passed (``make cluster-layout-checks``): the
 floorplan rules with 2,057 of 5,999 M7 tracks reserved, 12.8% SLVT, every pin
 where the table puts it, the abstract with the 121 bands free (and the check
 failing on the flow's abstract), and no M7 shape in a band among the 26,496 on

@@ -12,8 +12,8 @@ come from one build folder, stage by stage, on commits cb3e442 (RTL) and
 Duty first
 ----------
 
-We counted each register file's read and write enables in the workload run on
-release 1.0's RTL (a probe bound into each wrapper) before changing anything.
+Each register file's read and write enables were counted in the workload run
+on release 1.0's RTL (a probe bound into each wrapper) before anything changed.
 A lane macro is read in 55% of the run's 9,338 cycles and written in 16 to
 23%; the load buffer's are used in 11% and the store queue's in 14%. The
 final revision's run gives the same counts. The specification's duty table
@@ -171,9 +171,8 @@ only from 215.5 to 224.1 ps. The deeper top tree spreads the port registers
 further from the mean (port skew 62.6 ps against 24.7 ps), and the input path
 from ``ld_valid``, which carries four hold buffers, misses by 18 ps. The flow's
 own estimate in the closing round read +17.6 ps at SS, so its port budgets do
-not count from the same mean as sign-off's. Next: tap the lanes' trunk ahead
-of the root's delay buffers and keep the top's mean near release 1.0's, then
-check the port budgets against sign-off's mean before the route.
+not count from the same mean as sign-off's. The cause of the late tree, found
+afterwards, is under "Clusters, second tree" below.
 
 ============================ ============== ==============
 Figure                       cluster 1.0    cluster 1.1
@@ -227,3 +226,109 @@ changed nets still had 463 violations when it was stopped by its process id
 to land the session's work, so the final cluster has no routed database and no
 sign-off at release 1.1. The base cluster's tree problem is expected there
 too; the same fix should go into both before their routes are run again.
+
+Clusters, second tree
+---------------------
+
+The first run's finding (the lanes' trunk tapped after the root's delay
+buffers) was a consequence. Its cause is in the tree builder, which puts every
+clock gate on a tree of its own for macros, clustered by fours within 315 um.
+The top's 57 register clock gates (store queue, sequencer, mask unit, load
+buffer and APB counter) were then grouped far apart, and the latency balancing
+that follows inserted 38 delay buffers (8 at release run 1): chains of six and
+eight inside the gates' tree and five ahead of the whole register tree. The
+registers' mean arrival after the tree was 551 ps at SS, against 424 ps at
+release run 1. The cluster's configuration now clusters the gates like
+registers (``-macro_clustering_size 10 -macro_clustering_max_diameter 50`` in
+``CTS_ARGS``).
+
+A second cause showed in the spread that remained. Each of the top's
+register-file gates stands at its macro's pin, fed straight from the net one
+stage above its nearest leaf's feed. At the top that net's driver is 54 to
+103 um from the pin, and the wire, on the feed net, made every leaf under it
+later: the load buffer's port registers (``u_load/in_data``) arrived 78 ps
+after the mean. The gates stay at their pins, and a clock buffer of their own
+beside the feed now drives the wire (``post_cts_blocks.tcl``, which only the
+cluster sources). Moving the gates beside their feed instead worked nearly as
+well, but release 1.1's layout rule keeps each gate at its macro's clock pin
+as a node of the tree.
+
+Trials of the tree stage alone, on the first run's placements, judged by an own
+script at SS with placement parasitics (not sign-off): the registers' mean
+arrival, the registers on paths from or to data ports (1,080 in the base
+cluster) against that mean, with sign-off's bar of 55.6 ps, and the tree
+stage's repair. Sign-off read the first run's port skew, 84.9 ps here, as
+62.6 ps on the routed layout.
+
+====================================== ====== ====== =========== ===== ====== ======
+Tree stage, base cluster               Delay  Mean   Worst port  Over  Hold   Setup
+                                       bufs   (ps)   register    55.6  bufs   (ps)
+                                                     (ps)
+====================================== ====== ====== =========== ===== ====== ======
+Release run 1                          8      423.7  50.1        0     2,667  +32.3
+First run of release 1.1               38     551.3  84.9        72    6 [#]_ +31.9
+Gates clustered like registers         5      426.5  77.9        72    1,018  +30.1
+One tree for gates and registers       none   443.7  66.8        431   733    +36.5
+Clustered, gates beside their feed     5      424.9  57.3        18    1,411  +32.0
+Clustered, buffer beside the feed      5      424.4  52.4        0     2,408  +29.5
+====================================== ====== ====== =========== ===== ====== ======
+
+.. [#] The first run's hold repair in the tree stage stopped at -75.6 ps after
+   6 buffers; its later stages repaired hold.
+
+The one-tree trial (``-no_insertion_delay``) skips the latency balancing
+altogether and leaves the gated registers late. The adopted pair clocks the
+top's register files 6 to 66 ps after the registers' mean at SS, against 10 to
+73 ps at release run 1. On the final cluster's placement it gives 3 delay
+buffers (10 before), a mean of 434.2 ps and a worst port register 33.8 ps from
+it (34.4 ps before).
+
+Base cluster, second run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both clusters were laid out again from the tree stage on commit b3a3997, side
+by side at 7 threads each. In the base cluster the tree stage put 5 delay
+buffers on the tree, the lanes' pins landed at 187 to 203 ps (411 to 427 ps
+with their insertion, against the top registers' mean of 424 ps at SS by the
+placement estimate) and its repair inserted 2,408 hold buffers. Global route
+left no overflow and read +30.2 ps after repair; the detailed route ended with
+no violation in 58 minutes. The ECO began at -20.2 ps at SS by its estimate,
+changed 293 cells and routed 583 nets again with no router violation; the
+route repair and the slew round had nothing to do, and the closing round read
++28.8 ps at SS and +7.8 ps of hold at FF and had nothing to repair (the four
+read clocks at 63.7 to 65.2 ps on their gates' nets, left as they are).
+
+Sign-off, once without and once with ``--record`` (the first run failed only
+``record``, whose figures were release 1.0's)::
+
+    SIGNOFF PASS cluster: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+============================ ============== ============== ==============
+Figure                       cluster 1.0    1.1, first     1.1, second
+============================ ============== ============== ==============
+Verdict                      PASS, 30       FAIL, 28       PASS, 30
+Setup, SS                    +6.5 ps        -18.1 ps       +28.8 ps
+Hold, FF                     +7.4 ps        +7.8 ps        +5.5 ps
+Static drop (limit)          1.9713% (2.25) 1.5823% (2.5)  1.5823% (2.5)
+Mean clock arrival, SS       419.2 ps       508.6 ps       403.2 ps
+Port skew, SS (at most 55.6) 24.7 ps        62.6 ps        48.6 ps
+Clock slew, TT               22.9 ps        --             20.9 ps
+Sign-off ``power_mw``        168.16 mW      180.45 mW      180.18 mW
+Own workload power           168.16 mW      102.45 mW      102.18 mW
+============================ ============== ============== ==============
+
+The own workload power is 39.2% under release 1.0's and under the 134.5 mW
+target. By component (``flow/scripts/power_split.py``, mW; the lanes at their
+own runs' power less the added 16 mW each): register-file clock pins 19.37 to
+2.39, other register-file power 0.54 to 0.53, lanes 139.89 to 90.96,
+registers 3.35 to 3.35, clock tree and gates 3.40 to 3.33, logic 1.53 to 1.52,
+leakage 0.09 to 0.09.
+
+The own checks pass on this layout: flat timing in every mode and corner
+(setup +6.9 ps at SS, in a lane; hold +5.5 ps at FF, ``st_ready`` to the store
+queue; the top's registers at a mean of 403.2 ps at SS and the lanes' at
+396.8 ps), scan (20 chains, 22,214 flops), the floorplan rules, the abstract
+and the M7 bands on the GDS (``make flat-timing scan-shift layout-checks``).
+The port skew of 48.6 ps is nearer its bar than release 1.0's 24.7 ps; the
+latest port registers are still the load buffer's inputs, on a leaf that the
+tree reaches through a long wire.

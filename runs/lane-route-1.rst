@@ -24,8 +24,8 @@ database, and the detailed router changes no netlist, so the damage was done in
 the tree or the global-route stage. The lane was built again with the fixes
 below, and the new run's databases were checked stage by stage with
 ``signoff run --only equiv`` (and ``rtl`` after global route): placement, tree
-and global route all passed, so the fault did not come back. We did not find
-which repair move changed the function, so every lane and cluster run is now
+and global route all passed, so the fault did not come back. Which repair move
+changed the function was not found, so every lane and cluster run is now
 judged by ``equiv``, ``rtl`` and ``gatesim`` before its figures are used.
 
 The other failures were fixed in the design and the flow:

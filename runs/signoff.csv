@@ -22,19 +22,20 @@ cluster,bench_sparse_compare_use_window_start_ns,13444.8
 cluster,bench_sparse_groups_per_cycle,4
 cluster,bench_sparse_window_end_ns,8015.3
 cluster,bench_sparse_window_start_ns,5348.9
-cluster,cell_area_um2,4642.69
+cluster,cell_area_um2,4668.12
 cluster,core_area_um2,72465.7
 cluster,die_area_um2,73705
 cluster,excepted_endpoints,4156
 cluster,exceptions,10
-cluster,hold_slack_ns,0.00738
+cluster,hold_slack_ns,0.00546
 cluster,max_delays_ns,5.661
 cluster,period_ns,1.111
-cluster,power_mw,168.16
-cluster,setup_slack_ns,0.006515
-cluster,synth_cells,31496
-cluster,timed_endpoints,22380
-cluster,wire_length_um,344747
+cluster,power_mw,180.178
+cluster,setup_slack_ns,0.028788
+cluster,synth_cells,31504
+cluster,timed_endpoints,22396
+cluster,wire_length_um,346115
+cluster,workload_power_mw,102.178
 cluster-final,bench_chained_groups_per_cycle,3.2
 cluster-final,bench_chained_vd_groups_per_cycle,3.2
 cluster-final,bench_chained_vd_window_end_ns,8057.5

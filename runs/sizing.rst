@@ -16,7 +16,7 @@ check counts them (buffers and ties aside), with the four macros.
 ========= ============ ========= ======= ============ =====================
 
 The plan asked for the value whose lane comes nearest 26,000 cells, which is
-``SLOTS`` = 1. We keep ``SLOTS`` = 2. With one slot a lane retires one element
+``SLOTS`` = 1. ``SLOTS`` stays 2. With one slot a lane retires one element
 a cycle, so the cluster peaks at 4 elements a cycle, against the requirement
 that a lane retires two a cycle and the goal of 7.6 for the dense workload.
 Choosing it would cut the block's function to reach a cell count. A third slot

@@ -255,8 +255,8 @@ clusters' are not yet.
        134.5, 28.78 and 138.8 mW of the workload's own power. The count
        showed a lane read 55% and written 16 to 23% of the run, which gives
        about 35% at the lane, so gating alone is enough. Lanes: 22.74 and
-       23.67 mW. Base cluster: 102.18 mW (run record gating-1, second run).
-       Final cluster: not yet signed off.
+       23.67 mW. Clusters: 102.18 and 107.21 mW (run record gating-1,
+       second run).
    * - C2
      - Once gated, a register file's own workload power falls below the
        4 mW (128x64) and 3 mW (64x64) of the requirements, and an idle
@@ -271,8 +271,7 @@ clusters' are not yet.
        2.5% for the cluster.
      - ``signoff`` ir at all four levels with the added power; the run
        record's table of both power figures. Lanes: 0.2486% and 0.2724%
-       against 0.5%. Base cluster: 1.5823% against 2.5%. Final cluster: not
-       yet signed off.
+       against 0.5%. Clusters: 1.5823% and 1.6211% against 2.5%.
    * - C3
      - With the testbench locked, nothing shows that a gate's enable covers
        its macro's access. An enable that misses a load's write, or comes a

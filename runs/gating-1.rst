@@ -7,7 +7,8 @@ puts an ``ICGx4`` in front of each clock pin, enabled exactly by the macro's
 own read or write enable, and each lane bank's write row, mask and data
 registers load on a gated clock only when the bank is written. These records
 come from one build folder, stage by stage, on commits cb3e442 (RTL) and
-6f98f81 (flow), in the session of December 25.
+6f98f81 (flow), in the session of December 25, and for the clusters' second
+run on commit b3a3997 (flow), in the session of December 26.
 
 Duty first
 ----------
@@ -332,3 +333,56 @@ and the M7 bands on the GDS (``make flat-timing scan-shift layout-checks``).
 The port skew of 48.6 ps is nearer its bar than release 1.0's 24.7 ps; the
 latest port registers are still the load buffer's inputs, on a leaf that the
 tree reaches through a long wire.
+
+Final cluster, second run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the base cluster, the final cluster's tree stage put 3 delay buffers on
+the tree, the lanes' pins landed at 199 to 215 ps (429 to 445 ps with their
+insertion, against a mean of 434 ps by the placement estimate) and its repair
+inserted 1,282 hold buffers. Global route left no overflow (456,436 um) at
++30.2 ps after repair; the detailed route ended with no violation in 67
+minutes.
+
+The ECO began at -27.5 ps at SS, changed 407 cells and routed 890 nets again.
+Its repair read +40.6 ps by the estimate of the nets it changed; routed, they
+read -31.9 ps (the base cluster's estimate held within 6 ps). The route repair
+cleared the ECO's 1,193 router violations in one round, and the slew round had
+nothing to repair. The closing round moved ``u_load/load_data[48]``'s clock
+pin from a leaf 79 um away to one 5 um away, left the four register-file read
+clocks on their gates (63.1 to 64.6 ps at SS), and swapped the pins of two
+cells on the worst path (``u_seq/dispatch_pointer`` to the enable of a mask
+register's clock gate), which its estimate read at +19.7 ps; it routed clean.
+
+Sign-off with ``--record``::
+
+    SIGNOFF PASS cluster-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+============================ ============== ==============
+Figure                       final 1.0      final 1.1
+============================ ============== ==============
+Verdict                      PASS, 30       PASS, 30
+Setup, SS                    +10.4 ps       +0.8 ps
+Hold, FF                     +8.6 ps        +1.3 ps
+Static drop (limit)          1.8531% (2.25) 1.6211% (2.5)
+Mean clock arrival, SS       422.2 ps       407.7 ps
+Port skew, SS (at most 55.6) 46.0 ps        34.1 ps
+Clock slew, TT               27.0 ps        26.3 ps
+Sign-off ``power_mw``        173.52 mW      185.21 mW
+Own workload power           173.52 mW      107.21 mW
+============================ ============== ==============
+
+The own workload power is 38.2% under release 1.0's and under the 138.8 mW
+target. By component (mW): register-file clock pins 19.37 to 2.39, other
+register-file power 0.53 to 0.53, lanes 143.92 to 94.66, registers 4.05 to
+4.05, clock tree and gates 3.95 to 3.99, logic 1.60 to 1.50, leakage 0.10 to
+0.10.
+
+The own checks pass (``make flat-timing-final scan-shift-final
+final-layout-checks``): flat timing in every mode and corner, with the same
+worst paths as sign-off (setup +0.8 ps at SS, hold +1.3 ps at FF from
+``seq_op[48]``; top registers at a mean of 407.7 ps at SS, the lanes' at
+402.6 ps), scan (20 chains, 24,535 flops), the frame against the base, the
+floorplan rules, the abstract and the M7 bands. Both slacks are thin: setup
+rests on the closing round's two pin swaps, and the hold margin at the
+sequencer's inputs is 1.3 ps.

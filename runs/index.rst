@@ -57,6 +57,8 @@ gating-1 final clus.   global    --         --        --     0         --    73,
 gating-1 cluster       signoff   -18.1      -570.9    +7.8   0         0     73,705 (die) :doc:`gating-1` (SIGNOFF FAIL: slack, port skew; 102.45 mW own power)
 gating-1 cluster       tree      +29.5      0         +13.8  --        --    73,705 (die) :doc:`gating-1` (second tree, own estimate: 5 delay buffers, mean 424 ps)
 gating-1 cluster       signoff   +28.8      0         +5.5   0         0     73,705 (die) :doc:`gating-1` (second run; SIGNOFF PASS; 102.18 mW own power)
+gating-1 final clus.   global    +30.2      0         --     0         --    73,705 (die) :doc:`gating-1` (second tree; detailed route 0 violations, 67 min)
+gating-1 final clus.   signoff   +0.8       0         +1.3   0         0     73,705 (die) :doc:`gating-1` (second run; SIGNOFF PASS; 107.21 mW own power)
 ====================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

@@ -59,19 +59,20 @@ cluster-final,bench_sparse_compare_use_window_start_ns,13444.8
 cluster-final,bench_sparse_groups_per_cycle,4
 cluster-final,bench_sparse_window_end_ns,8015.3
 cluster-final,bench_sparse_window_start_ns,5348.9
-cluster-final,cell_area_um2,5224.47
+cluster-final,cell_area_um2,5175.08
 cluster-final,core_area_um2,72465.7
 cluster-final,die_area_um2,73705
 cluster-final,excepted_endpoints,4192
 cluster-final,exceptions,10
-cluster-final,hold_slack_ns,0.008621
+cluster-final,hold_slack_ns,0.001284
 cluster-final,max_delays_ns,5.661
 cluster-final,period_ns,1.111
-cluster-final,power_mw,173.52
-cluster-final,setup_slack_ns,0.010394
-cluster-final,synth_cells,35127
-cluster-final,timed_endpoints,24858
-cluster-final,wire_length_um,384705
+cluster-final,power_mw,185.215
+cluster-final,setup_slack_ns,0.000807
+cluster-final,synth_cells,35135
+cluster-final,timed_endpoints,24874
+cluster-final,wire_length_um,386591
+cluster-final,workload_power_mw,107.215
 lane,bench_chained_groups_per_cycle,3.2
 lane,bench_chained_vd_groups_per_cycle,3.2
 lane,bench_chained_vd_window_end_ns,8057.5

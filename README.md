@@ -26,17 +26,19 @@ The full routed pictures are [the base cluster](runs/cluster_signoff.png),
 gates the clocks of the twenty register files to cut the workload's power by
 at least 20% at every level, in release 1.0's outline, pins and testbench
 ([gating-1](runs/gating-1.rst), specification, register-file clock gating).
-Its RTL and tests are in (commits cb3e442 and 35b1ceb), and both lanes are
-laid out again and signed off step by step (commit 206a287): `SIGNOFF PASS
-lane` and `SIGNOFF PASS lane-final` (29 passed each), with the workload's own
-power at 22.74 and 23.67 mW against the targets of 27.98 and 28.78 mW. The
-base cluster is laid out again but fails sign-off (`SIGNOFF FAIL cluster`,
-28 passed): setup -18.1 ps at SS on 64 input-port endpoints and a port skew of
-62.6 ps against 55.6 ps, because its top tree came out about 90 ps later than
-release 1.0's; its own workload power is 102.45 mW against the 134.5 mW
-target. The final cluster's closing round was stopped mid-route to land this work. Neither
-cluster is signed off at release 1.1, and release 1.1's clean release run has
-not been made. Release 1.0 stays buildable from its commit.
+Its RTL and tests are in (commits cb3e442 and 35b1ceb). Both lanes are laid
+out again and signed off step by step (commit 206a287): `SIGNOFF PASS lane`
+and `SIGNOFF PASS lane-final` (29 passed each), with the workload's own power
+at 22.74 and 23.67 mW against the targets of 27.98 and 28.78 mW. The base
+cluster, laid out again on a corrected top tree (commit b3a3997), is signed
+off step by step: `SIGNOFF PASS cluster` (30 passed), own workload power
+102.18 mW against the 134.5 mW target (commit 0ad8344), and so is the final
+cluster: `SIGNOFF PASS cluster-final` (30 passed), 107.21 mW against the
+138.8 mW target, with thin margins (setup +0.8 ps, hold +1.3 ps). Every
+level is thus signed off at release 1.1 in one build folder, stage by stage;
+commit b3a3997 changed only the clusters' stages.
+Release 1.1's clean release run has not been made, so release 1.1 is not
+declared. Release 1.0 stays buildable from its commit.
 
 **Release 1.0.** Release 1.0 is commit 4d1ee70. From a
 clean clone of it, with an empty build folder, `make -j2 signoff` ended with
@@ -114,8 +116,8 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Lane static IR drop | 0.75% | 0.251% VDD, 0.293% VSS | `signoff` lane ir | 1b3b57f |
 | Lane workload power, release 1.1 | at most 27.98 mW, 20% under release 1.0's 34.97 mW | 22.74 mW (sign-off's 38.74 mW less the 16 mW added for the register files) | `signoff` lane power and goals, [gating-1](runs/gating-1.rst) | 6f98f81 |
 | Lane at release 1.1 | SIGNOFF PASS, drop at most 0.5% with 4 mW a register file | `SIGNOFF PASS lane: 29 passed`; setup +6.9 ps, hold +10.8 ps, drop 0.2486%, utilization 44.16% | `signoff` lane, `make lane-layout-checks` | 6f98f81 |
-| Cluster workload power, release 1.1 | at most 134.5 mW, 20% under release 1.0's 168.16 mW | 102.45 mW (sign-off's 180.45 mW less 78 mW added), on a layout that fails sign-off; derived 102.9 mW from the duty table | `signoff` cluster power, [gating-1](runs/gating-1.rst) | bc3d906 |
-| Cluster at release 1.1 | SIGNOFF PASS | `SIGNOFF FAIL cluster`, 28 passed: setup -18.1 ps at SS (64 endpoints from `ld_valid`), port skew 62.6 ps (at most 55.6); hold +7.8 ps, drop 1.5823% against 2.5% | `signoff` cluster, `make flat-timing`, [gating-1](runs/gating-1.rst) | bc3d906 |
+| Cluster workload power, release 1.1 | at most 134.5 mW, 20% under release 1.0's 168.16 mW | 102.18 mW (sign-off's 180.18 mW less 78 mW added); derived 102.9 mW from the duty table | `signoff` cluster power and goals, [gating-1](runs/gating-1.rst) | b3a3997 |
+| Cluster at release 1.1 | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster: 30 passed` on the second tree; setup +28.8 ps SS, hold +5.5 ps FF, port skew 48.6 ps (at most 55.6), mean arrival 403.2 ps, clock slew 20.9 ps TT, drop 1.5823%; own flat timing (setup +6.9 ps, hold +5.5 ps), scan and layout checks pass. The first layout failed on setup (-18.1 ps) and port skew (62.6 ps) | `signoff` cluster --record, `make flat-timing scan-shift layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
 | Cluster setup, SS, routed | no negative slack | +6.5 ps | `signoff` cluster, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
 | Cluster hold, FF, routed | no negative slack | +7.4 ps | `signoff` cluster | a4f233b |
 | Cluster clock | within sign-off's clock limits | slew 22.9 ps at TT, port skew 24.7 ps at SS, mean arrival 419.2 ps at SS | `signoff` cluster clocks | a4f233b |
@@ -147,7 +149,8 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | 94d42f2 |
 | Lane workload power, release 1.1 | at most 28.78 mW, 20% under release 1.0's 35.98 mW | 23.67 mW (sign-off's 39.67 mW less 16 mW) | `signoff` lane-final power and goals, [gating-1](runs/gating-1.rst) | 6f98f81 |
 | Lane at release 1.1 | SIGNOFF PASS, at most 48% | `SIGNOFF PASS lane-final: 29 passed`; setup +21.9 ps, hold +10.3 ps, drop 0.2724%, utilization 47.33% | `signoff` lane-final, `make lane-final-layout-checks` | 6f98f81 |
-| Cluster workload power, release 1.1 | at most 138.8 mW, 20% under release 1.0's 173.52 mW | not yet measured | | |
+| Cluster workload power, release 1.1 | at most 138.8 mW, 20% under release 1.0's 173.52 mW | 107.21 mW (sign-off's 185.21 mW less 78 mW added) | `signoff` cluster-final power and goals, [gating-1](runs/gating-1.rst) | b3a3997 |
+| Cluster at release 1.1 | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster-final: 30 passed`; setup +0.8 ps SS, hold +1.3 ps FF, port skew 34.1 ps, mean arrival 407.7 ps, clock slew 26.3 ps TT, drop 1.6211%; own flat timing (the same worst paths), scan, frame and layout checks pass | `signoff` cluster-final --record, `make flat-timing-final scan-shift-final final-layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
 | Cluster layout | routed and signed off | global route +30.2 ps, no overflow; detailed route 0 violations (73 min); the ECO routed clean; the closing round moved one clock pin and resized 12 cells, routed clean | [cluster-grid-3](runs/cluster-grid-3.rst), [cluster-close-1](runs/cluster-close-1.rst) | 1f85e14 |
 | Cluster static IR drop | 2.25% | VDD 1.4706%, VSS 1.8531% (columns on the mesh alone had read VSS 2.3679% before the ECO, fixed by M6 at M8's pitch) | `signoff` cluster-final ir | a4f233b |
@@ -164,15 +167,25 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not made yet. The base cluster at release 1.1 fails
-  sign-off on setup (-18.1 ps) and port skew (62.6 ps): the tree stage put
-  four delay buffers at the top's root, the lanes' trunk was tapped after
-  them and the top's tree was pushed later twice, to a mean arrival of
-  508.6 ps against release 1.0's 419.2 ps. The flow's own closing estimate
-  read +17.6 ps there, so its port budgets do not count from sign-off's mean.
-  The final cluster has not been through its ECO chain and sign-off, and the
-  clean release run of release 1.1 (about five and a half hours at
-  `make -j2`) has not been made ([gating-1](runs/gating-1.rst)).
+- Release 1.1 is not made yet: its clean release run (about five and a half
+  hours at `make -j2`) has not been made. All four levels are signed off
+  step by step only ([gating-1](runs/gating-1.rst)).
+- The final cluster passes at release 1.1 with setup +0.8 ps at SS and hold
+  +1.3 ps at FF. Its ECO's repair read +40.6 ps by the estimate of the nets it
+  changed and -31.9 ps once they were routed (the base cluster's estimate
+  held within 6 ps); the closing round's two pin swaps on the worst path
+  (`u_seq/dispatch_pointer` to a mask register's clock-gate enable) closed it.
+  A rebuild that differs in any stage could miss by a few picoseconds.
+- The first base-cluster layout of release 1.1 failed sign-off on setup and
+  port skew because the tree builder put the top's 57 clock gates on a macro
+  tree clustered by fours within 315 um, and its latency balancing then added
+  38 delay buffers. The cluster's `CTS_ARGS` now cluster the gates like
+  registers; this depends on the tree builder's treatment of clock gates as
+  macro sinks, which a later OpenROAD may change. The base cluster's port
+  skew, 48.6 ps against 55.6, is nearer its bar than release 1.0's 24.7 ps:
+  the load buffer's input registers sit on a leaf that the tree reaches
+  through a long wire. The flow's closing-round estimate had read that first
+  layout's failing input path at +17.6 ps, against sign-off's -18.1 ps.
 - The base lane's setup slack fell from +23.8 to +6.9 ps at release 1.1. The
   worst path is unchanged logic in the slot FMA; the lane's tree is one buffer
   stage deeper because the tree builder gives the two write-register gates a
@@ -295,7 +308,8 @@ test (`make duty-final`). A clean run
 with an empty HOME took 23 minutes on this machine before the final
 revision's checks were added (commit 66334d9), and 28 minutes with them
 while other runs shared the machine (commit b67acb0). With the duty tests,
-a clean run of commit 48a4a96 took 47 minutes beside two cluster ECO routes.
+a clean run of commit 48a4a96 took 47 minutes beside two cluster ECO routes,
+and one of commit b3a3997 41 minutes beside two cluster routes.
 
 `make signoff` builds both revisions at both levels from the committed files
 to GDS, writes the lanes' views, runs `signoff` at each (`lane`, `cluster`,

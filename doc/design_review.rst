@@ -224,8 +224,8 @@ clock gating)" in "Design review of the architecture plan". The cases were
 worked with the kit's Liberty (1.345 pJ an edge, 25 fF clock pins, 227 ps
 transition limit) and release 1.0's figures. The testbench stays locked as
 released and no target is eased. The hierarchy's 3% drop is shared out again,
-not raised. The lanes' covering runs are made (run record gating-1); the
-clusters' are not yet.
+not raised. The covering runs of all four levels are made, step by step
+(run record gating-1); release 1.1's release run is still to come.
 
 .. list-table::
    :header-rows: 1

@@ -255,7 +255,8 @@ well, but release 1.1's layout rule keeps each gate at its macro's clock pin
 as a node of the tree.
 
 Trials of the tree stage alone, on the first run's placements, judged by an own
-script at SS with placement parasitics (not sign-off): the registers' mean
+script at SS with placement parasitics (``flow/scripts/tree_spread.tcl``, not
+sign-off): the registers' mean
 arrival, the registers on paths from or to data ports (1,080 in the base
 cluster) against that mean, with sign-off's bar of 55.6 ps, and the tree
 stage's repair. Sign-off read the first run's port skew, 84.9 ps here, as

@@ -378,10 +378,14 @@ module vlc_lane
   end
 
   // Look-ahead for op_ready. The issue stage must be free two cycles from now, which holds when the
-  // current op ends now or its only remaining step is certain to go in the next cycle.
+  // current op ends now or its only remaining step is certain to go in the next cycle: the step after
+  // group 6 going now, the second part of group 7, or group 7 waiting now and certain to pass its
+  // checks in the next cycle.
   logic       next_ok;
   logic       next_conflict_part;
   logic       next_single;
+  logic       wait_ok;
+  logic       next_waiting;
   logic       next_step;
   logic [3:0] next_bits;
   logic       issue_free;
@@ -402,10 +406,22 @@ module vlc_lane
                 && (!cur.store || store_used <= 2'd1)
                 && (!cur.load || load_queued <= 5'd14);
 
+  // Group 7 of a single-read op that waits now passes in the next cycle: no step goes now, so the
+  // busy count only counts down, the store and load buffers only drain, and a pending bit stays
+  // set only if its last write is not in a write register now
+  assign wait_ok = head_valid
+                && (!cur.reads1 || !cur_src1_pending || clearing(cur_vs1, 3'd7, clear_valid, write_rows))
+                && (!cur.reads2 || !cur_src2_pending || clearing(cur_vs2, 3'd7, clear_valid, write_rows))
+                && (!cur.writes || head_bits == 4'd0 || !cur_vd_pending || clearing(cur_vd, 3'd7, clear_valid, write_rows))
+                && (!cur.scans || count_down(busy) <= 3'd2)
+                && (!cur.store || store_used <= 2'd2)
+                && (!cur.load || load_queued <= 5'd15);
+
   assign next_conflict_part = go && cur.conflict && !cur_part && cur_group == 3'd7;
   assign next_single = go && !cur.conflict && cur_group == 3'd6 && next_ok;
-  assign next_step = next_conflict_part || next_single;
-  assign next_bits = next_conflict_part ? head_bits : ahead_bits[7:4];
+  assign next_waiting = is_valid && !port_taken && !go && !cur.conflict && cur_group == 3'd7 && wait_ok;
+  assign next_step = next_conflict_part || next_single || next_waiting;
+  assign next_bits = next_single ? ahead_bits[7:4] : head_bits;
   assign issue_free = !port_taken && (!is_valid || (go && last_step) || next_step);
   assign busy_ahead = next_step && cur.scans ? scan_cycles(next_bits) + 3'd1 : count_down(busy_after);
 
@@ -416,6 +432,8 @@ module vlc_lane
       scanner_ok = scan_cycles(head_bits) + 3'd1 <= busy_limit;
     end else if (next_single && cur.scans) begin
       scanner_ok = scan_cycles(ahead_bits[7:4]) + 3'd1 <= busy_limit;
+    end else if (next_waiting && cur.scans) begin
+      scanner_ok = scan_cycles(head_bits) + 3'd1 <= busy_limit;
     end else if (go && cur.scans && final_step) begin
       scanner_ok = scan_cycles(step_bits) <= busy_limit;
     end else begin

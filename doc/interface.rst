@@ -139,7 +139,8 @@ reference model implements exactly:
 * a result whose rounded magnitude (with unbounded exponent) lies below
   2\ :sup:`-126` becomes a zero of its sign, with UF and NX set even when
   the exact result was representable as a subnormal, and a result that rounds
-  to exactly 2\ :sup:`-126` stays normal with NX only;
+  to exactly 2\ :sup:`-126` stays normal, with NX set only when it is
+  inexact;
 * a result that rounds beyond the largest finite value becomes an infinity,
   with OF and NX set;
 * NV is set for a signalling NaN input, for infinity times zero (a
@@ -156,7 +157,7 @@ the load and store buffers change only timing.
 
 ``seq_ready`` is low while the core reset is active, until the control image
 has arrived after a core reset, while the queue of eight operations is full,
-and while none of the sixteen operation numbers is free.
+and while none of the sixteen operation numbers is free, and high otherwise.
 
 Completion port
 ---------------
@@ -323,19 +324,20 @@ the ``CTRL.sat`` value that was sampled when it was taken.
 Load port
 ---------
 
-The load-store unit returns the data of the loads in the order of the LOAD
-operations. Load ``j`` (counted from 0 after a core reset) has 32 groups, and
-group ``q`` holds elements ``4q`` to ``4q+3``. Its tag is ``(32j + q) mod
-128``. Groups may arrive in any order, but a group may be sent only when the
-load-store unit holds a credit for it: after a core reset it holds 128
-credits, it spends one for each group sent, and it gets one back for each
-``ld_credit`` pulse. Group number ``s = 32j + q`` may therefore be sent once
-``s < 128 + credits returned``.
+The load-store unit numbers the loads in the order of the LOAD operations.
+Load ``j`` (counted from 0 after a core reset) has 32 groups, and group ``q``
+holds elements ``4q`` to ``4q+3``. Its tag is ``(32j + q) mod 128``. Groups
+may arrive in any order, across loads and before their LOAD is taken, but a
+group may be sent only when the load-store unit holds a credit for it: after a
+core reset it holds 128 credits, it spends one for each group sent, and it
+gets one back for each ``ld_credit`` pulse. Group number ``s = 32j + q`` may
+therefore be sent once ``s < 128 + credits returned``.
 
 The reorder buffer drains its entries in tag order, one group a cycle on the
 lanes' shared load bus, and pulses ``ld_credit`` when a group has been taken
-by its lane. Every group of a load is sent, whatever the mask: the lane
-writes only the active elements.
+by its lane. Every credit of a LOAD is pulsed no later than its completion
+word. Every group of a load is sent, whatever the mask: the lane writes only
+the active elements.
 
 ``ld_ready`` is high whenever the core side is out of reset. A group that
 arrives for a tag that still holds undrained data breaks the credit rule: it
@@ -360,26 +362,32 @@ APB registers
 
 APB3 with a 12-bit byte address; only word accesses are defined.
 
-======= ============ ====== ======== =========================================
+======= ============ ====== ======== ========================================================
 Address Name         Access Side     Contents
-======= ============ ====== ======== =========================================
+======= ============ ====== ======== ========================================================
 0x000   ID           RO     APB      0x564C4301
 0x004   CTRL         RW     APB      bit 0 ``sat``, bit 1 ``count_en``; reset 0
-0x008   STATUS       RO     core     bit 0 ``idle``, bit 1 ``load_overrun``
+0x008   STATUS       RO     core     bit 0 ``idle`` (no operation queued or in flight, and
+                                     the load buffer and the store queue empty), bit 1
+                                     ``load_overrun``
 0x00C   SYNC         RO     APB      bit 0 ``core_in_reset``, bit 1 ``image_busy``
 0x010   PERF_OPS     RO     core     operations completed while ``count_en``
 0x014   PERF_ELEMS   RO     core     sum of their counts
-0x018   PERF_BUSY    RO     core     cycles with an operation in flight, while ``count_en``
-======= ============ ====== ======== =========================================
+0x018   PERF_BUSY    RO     core     ``clk`` cycles in which an accepted operation has not yet
+                                     sent its completion word, while ``count_en``
+======= ============ ====== ======== ========================================================
+
+Bits that the table does not name read as 0, and writes to them are ignored.
 
 An access to an APB-side register completes in its first access cycle
 (``apb_pready`` high with ``apb_penable``). An access to a core-side register
 crosses to the ``clk`` domain and back, and completes after a few ``pclk``
-cycles (at most eight). A write to a read-only register is ignored and ends
-without error; for a core-side register it still crosses, so it also ends
-with ``apb_pslverr`` during a core reset. An access to any other address, or
-to an address whose two low bits are not zero, ends with ``apb_pslverr`` set
-and read data 0.
+cycles (at most eight access cycles, the one with ``apb_pready`` included). A
+write to a read-only register is ignored and ends without error; for a
+core-side register it still crosses, so it also ends with ``apb_pslverr``
+during a core reset. An access to any other address, or to an address whose
+two low bits are not zero, ends in its first access cycle with ``apb_pslverr``
+set and read data 0.
 
 The core-side registers are held in the ``clk`` domain and cleared by the core
 reset (``load_overrun`` too). The counters count when a completion word is
@@ -390,12 +398,13 @@ back in registers that have no reset.
 
 ``CTRL`` is the control image. After a write to it, and after either reset
 ends, the APB side sends the whole image to the core side. ``SYNC.image_busy``
-is set from the write until the core side has acknowledged the image, and
-also during a core reset and after either reset until the image sent again
-has been acknowledged, and
-software that needs an operation to run with the new value waits for it to
-clear. A write made while a transfer is under way is sent after it, so the
-core always ends with the last value written.
+is set from the write until the core side has acknowledged the image, and also
+during a core reset and after either reset until the image sent again has been
+acknowledged, and software that needs an operation to run with the new value
+waits for it to clear. It clears within 12 ``pclk`` cycles of the last write
+to ``CTRL``, or of the end of the last reset (its pin rising). A write made
+while a transfer is under way is sent after it, so the core always ends with
+the last value written.
 
 Resets
 ------
@@ -412,14 +421,16 @@ Reset        Minimum length                Clears
 ============ ============================= ====================================
 
 The core reset must last long enough for the APB side to see it through its
-two-flop synchronizer and to abandon any transfer that it had under way,
-which is what sets its minimum length. No port accepts a transfer while the
-logic behind it is in reset: during the core reset ``seq_ready`` and
-``ld_ready`` are low and ``cmp_valid``, ``st_valid`` and ``ld_credit`` are
-low; during the APB reset ``apb_pready`` is low. Because each reset is released
-through two synchronizer flops, these ports stay as in reset for two edges of
-their clock after the reset pin rises (``scan_mode`` passes the pin straight
-through).
+two-flop synchronizer and to abandon any transfer that it had under way, which
+is what sets its minimum length. No port accepts a transfer while the logic
+behind it is in reset: during the core reset ``seq_ready`` and ``ld_ready``
+are low and ``cmp_valid``, ``st_valid`` and ``ld_credit`` are low; during the
+APB reset ``apb_pready`` is low. These ports take their reset values at the
+first edge of their clock after the reset pin falls, and an operation or load
+group taken at that edge is lost with the reset. Because each reset is
+released through two synchronizer flops, these ports stay as in reset for two
+edges of their clock after the reset pin rises (``scan_mode`` passes the pin
+straight through).
 
 **Core reset alone.** Queued and in-flight operations, loads and stores are
 lost, and the load-store unit starts again from 128 credits and from load and
@@ -431,9 +442,9 @@ first operation runs with the programmed ``CTRL``.
 
 **APB reset alone.** ``CTRL`` returns to 0 and a transfer under way is
 abandoned. The core side learns of the reset through a synchronizer and takes
-the default image at once, so the settings that an operation uses always
-match what APB reads back. Operations keep running. When the reset ends the
-APB side sends its image (the defaults) again.
+the default image within four ``clk`` cycles of ``presetn`` falling, so an
+operation taken after that runs with the defaults. Operations keep running.
+When the reset ends the APB side sends its image (the defaults) again.
 
 **Both resets.** The core side takes the default image if the APB side is
 still in reset when the core reset ends, and otherwise waits for the image.
@@ -464,7 +475,7 @@ Masked op whose mask is still being written           its mask stream takes the 
 Two compares to one mask register in one lane         the second waits until every flag group of the first has arrived
 Load finishes after later ops                         later ops complete after it: completion is in op order
 Reduction behind a reduction in one lane              waits at issue until the lane has folded the first
-Lane with two reductions waiting for completion       its next reduction stays in the queue
+Lane with a reduction waiting for completion          its next reduction stays in the queue
 Word due in the cycle of a reduction's second word    waits a cycle: the two words are never split
 APB access to a core-side register in a core reset    ends with ``apb_pslverr`` and read data 0
 CTRL written while a transfer is under way            the last value is sent after the transfer

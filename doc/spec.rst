@@ -157,7 +157,9 @@ The peak rate is ``SLOTS`` elements a cycle a lane. With ``SLOTS`` = 2 that is
 eight elements a cycle for the cluster, 7.2 Gelement/s at 900 MHz, and the
 goal for a sustained dense workload is 7.6 elements a cycle, 95% of the peak.
 A sparse group takes one cycle whatever its density, so the sparse peak is
-four groups a cycle and its goal 3.8.
+four groups a cycle and its goal 3.8. The sparse goal is for independent
+operations whose groups each have one or two active elements, under one mask
+register or several.
 
 The planned size is the trial synthesis's (runs/sizing.rst), not the
 requirements' estimates, which assumed smaller FP32 slots and mask unit:

@@ -58,10 +58,10 @@ function-final: final-tree
 	signoff run signoff/cluster-final.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function-cluster-final
 
 # Continuous integration
-ci: reset-x duty duty-fault duty-reads
+ci: reset-x duty duty-fault duty-reads density density-fault
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-lane
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-cluster
-	$(MAKE) function-final reset-x-final duty-final
+	$(MAKE) function-final reset-x-final duty-final density-final
 	$(MAKE) early
 
 # Sign-off of both revisions at both levels from the committed files: layouts to GDS, the
@@ -191,6 +191,7 @@ cluster-final-layout-checks: cluster-final-eco
 -include tests/scan/scan.mk
 -include flow/flat_timing.mk
 -include tests/duty/duty.mk
+-include tests/density/density.mk
 
 clean:
 	rm -rf build/*

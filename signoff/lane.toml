@@ -68,3 +68,17 @@ macro_mw.fakeregfile_128x64 = 4.0
 figure = "workload_power_mw"
 value = "power_mw - 16.0"
 max = 27.98
+
+# The lane's own benches, on the lane alone: the unit bench (ports only, as the mutants run
+# replaces the lane by its netlist) and the density-time bench. The cluster bench above cannot
+# see a lost issue cycle or a chain through one register's pending bit.
+[[extra_bench]]
+top = "tb_vlc_lane"
+files = ["tests/unit/lane/tb_vlc_lane.sv"]
+defines = ["PORTS_ONLY"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "tb_density"
+files = ["tests/density/tb_density.sv"]
+plusargs = ["+seed=1"]

@@ -387,6 +387,8 @@ module tb_vlc_lane;
 
   end
 
+  // Internal probes, left out where the bench runs on a netlist of the lane (PORTS_ONLY)
+`ifndef PORTS_ONLY
   // Per-cycle trace with +trace
   bit trace;
   initial trace = $test$plusargs("trace");
@@ -419,6 +421,10 @@ module tb_vlc_lane;
       end
     end
   end
+`else
+  int lag_count [int];
+  bit watch_lag = 1'b0;
+`endif
 
   task automatic wait_idle();
     int start;
@@ -522,6 +528,15 @@ module tb_vlc_lane;
         errors++;
       end
     end
+
+    // The same chain through the odd bank's registers, with the second source in the even bank
+    first = next_id;
+    put(OP_ADD, 17, 1, 0, 1'b0, 0, sparse_mask());
+    for (int k = 1; k < 12; k++) begin
+      put(int_code(), 17 + 2 * (k % 8), 17 + 2 * ((k - 1) % 8), 2, 1'b0, 0, sparse_mask());
+    end
+    wait_idle();
+    check_spacing("sparse, chained, odd bank", first, next_id - 1, 10);
 
     // Empty groups, then a consumer
     put(OP_ADD, 20, 0, 1, 1'b0, 0, 32'h0000_00F3);
@@ -631,8 +646,10 @@ module tb_vlc_lane;
 
     if (errors == 0) begin
       $display("PASS: %0d ops in %0d cycles, SLOTS=%0d", next_id, cycle, SLOTS);
+      $display("BENCH PASS");
     end else begin
       $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end

@@ -89,9 +89,10 @@ $(LANE_FINAL_STAMPS)/place-$(LANE_FINAL_PLACE_HASH): $(LANE_FINAL_STAMPS)/floorp
 
 $(eval $(call flow_back_end,LANE_FINAL,lane,$(LANE_FINAL_STAMPS),$(LANE_FINAL_PLACE_HASH),,))
 
-# Timing ECO, with the base lane's margins
+# Timing ECO, with the base lane's margins, then a route repair of the wires that sign-off's
+# routing check finds in the final lane (flow/lane/final_route_fix.rpt)
 LANE_FINAL_ECO_RESULTS := $(LANE_FINAL_WORK)/results/asap7/lane/eco
-LANE_FINAL_ECO_HASH := $(call flow_text_hash,$(LANE_FINAL_FINAL_HASH) $(LANE_ECO_SETTINGS) $(call flow_hash,flow/scripts/eco.tcl))
+LANE_FINAL_ECO_HASH := $(call flow_text_hash,$(LANE_FINAL_FINAL_HASH) $(LANE_ECO_SETTINGS) $(call flow_hash,flow/scripts/eco.tcl flow/scripts/eco_route_fix.tcl flow/lane/final_route_fix.rpt))
 LANE_FINAL_ORFS_ECO = $(LANE_FINAL_ORFS_BACK) FLOW_VARIANT=eco
 
 $(LANE_FINAL_STAMPS)/eco-$(LANE_FINAL_ECO_HASH): $(LANE_FINAL_STAMPS)/final-$(LANE_FINAL_FINAL_HASH)
@@ -102,6 +103,8 @@ $(LANE_FINAL_STAMPS)/eco-$(LANE_FINAL_ECO_HASH): $(LANE_FINAL_STAMPS)/final-$(LA
 	$(LANE_FINAL_ORFS_ECO) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(LANE_FINAL_RESULTS) $(LANE_ECO_SETTINGS)
 	grep -q "^eco: .* nets to route" $(LANE_FINAL_WORK)/logs/asap7/lane/eco/6_0_eco.log
+	$(LANE_FINAL_ORFS_ECO) run RUN_SCRIPT=$(FLOW_REPO)/flow/scripts/eco_route_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_route_fix \
+	  ECO_ROUTE_REPORT=$(FLOW_REPO)/flow/lane/final_route_fix.rpt
 	$(LANE_FINAL_ORFS_ECO) do-6_report do-gds
 	$(flow_inputs) write $@
 	touch $@

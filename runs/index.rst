@@ -59,6 +59,9 @@ gating-1 cluster       tree      +29.5      0         +13.8  --        --    73,
 gating-1 cluster       signoff   +28.8      0         +5.5   0         0     73,705 (die) :doc:`gating-1` (second run; SIGNOFF PASS; 102.18 mW own power)
 gating-1 final clus.   global    +30.2      0         --     0         --    73,705 (die) :doc:`gating-1` (second tree; detailed route 0 violations, 67 min)
 gating-1 final clus.   signoff   +0.8       0         +1.3   0         0     73,705 (die) :doc:`gating-1` (second run; SIGNOFF PASS; 107.21 mW own power)
+density-time-1 lane    signoff   +37.3      0         +4.9   0         0     12,772 (die) :doc:`density-time-1` (mended RTL; SIGNOFF PASS; 22.60 mW own power)
+density-time-1 fin. l. signoff   --         --        --     0         1     12,772 (die) :doc:`density-time-1` (first run failed routing: one corner spacing)
+density-time-1 fin. l. signoff   +16.9      0         +10.0  0         0     12,772 (die) :doc:`density-time-1` (route repair; SIGNOFF PASS; 23.65 mW own power)
 ====================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

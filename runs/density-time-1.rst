@@ -1,0 +1,197 @@
+Density time 1: a lost issue cycle after a dense group 6
+========================================================
+
+Independent masked operations under a lane mask whose group 6 is dense and
+whose group 7 is sparse took one cycle more than their density time, in both
+revisions: 10 cycles an operation for 9 under lane mask 0x1F111111, 13 for 12
+under 0x3F3F3F3F, and the same cycle lost in chains under such masks. Values
+were right; only time was lost. This record covers the cause, the mend on
+commit 77b216f, the tests that hold it, and the layouts of all four levels
+built again from an empty build folder on this machine, which had been
+replaced, so every stage ran from the committed files.
+
+Cause
+-----
+
+``op_ready`` rises only when the issue stage will be free two cycles later.
+The look-ahead knew three ways for that to happen: the current operation
+ends now, its group 6 goes now and group 7 is certain to go next, or the
+second read of a bank conflict's group 7 goes now. A dense group 6 sets the
+scanner's busy count to 3, so group 7 waits one cycle, and no case covered a
+last group that waits. The next operation's transfer then waited for group 7's
+own issue cycle, and its group 0 issued a cycle late::
+
+    cycle n     group 6 (nibble F) issues, busy count 3, next_single false
+    cycle n+1   group 7 waits on the busy count; no look-ahead case applies
+    cycle n+2   group 7 issues (go && last_step), op_ready computed
+    cycle n+3   nothing issues
+    cycle n+4   the next operation's group 0 issues
+
+The same gap followed any group 7 that waited on something the look-ahead
+could already see, such as a pending group whose last write sits in a write
+register.
+
+Fix
+---
+
+A fourth case, ``next_waiting``, takes group 7 of a single-read operation that
+waits now when its checks will hold in the next cycle. No step goes in that
+cycle, so the busy count only counts down and the store and load buffers only
+drain, and a pending bit counts as clear when its last write is in a write
+register now. The scanner look-ahead and the store and load room of the
+offered operation count that step as they count the others. The lane's
+assertions (``a_op_ready_issue``, ``a_scanner_lookahead`` and the first-write
+bound) hold in every bench. The final revision's patch applies unchanged, with
+offsets.
+
+Tests
+-----
+
+``make density`` runs a bench of its own on the lane alone
+(``tests/density``). It sends sixteen independent operations under each mask,
+for ADD, FMA and CMPEQ, and chains under two masks, computes each expected
+spacing from the density-time and chaining rules, and checks every gap between
+transfers and between done beats, and the results against a model.
+``make density-fault`` runs it on a copy of the RTL with the mend taken out
+(``tests/faults/lost_wait_lookahead.patch``) and requires it to fail.
+
+============== ====== ============== ===============
+Lane mask      Rule   Mended RTL     Before the mend
+============== ====== ============== ===============
+0x1F111111     9      9              10
+0x07111111     9      9              10
+0x3F111111     9      9              10
+0x1F011111     9      9              10
+0x1FF11111     10     10             11
+0x3F3F3F3F     12     12             13
+0x111111F1     9      9              9
+0xFF111111     10     10             10
+0x11111111     8      8              8
+0xFFFFFFFF     16     16             16
+0x00000000     8      8              8
+chain 3F3F3F3F 12     12             13
+chain 11111111 10     10             10
+============== ====== ============== ===============
+
+Cycles an operation, equal for ADD, FMA and CMPEQ and for transfers and done
+beats; the final revision's RTL gives the mended column too. Three more cases
+put an independent operation R behind an operation Q whose group 7 waits on
+the dense group 7 of its producer P (lane mask 0xF1111111), through Q's first
+source, its second source or its destination. The rule gives transfer gaps of
+10, 9, 8 and 8 cycles for P, Q, R and S in turn; the mended RTL gives them, and
+a copy without the look-ahead's write-register term gives 10 from Q to R. The
+bench has 38 cases, and the RTL before the mend fails 22 of them.
+
+Mutants
+-------
+
+The mutants check draws from each expression's text, so the new case entered
+the lane's draw. With the cluster testbench alone the lane's control mutants
+fell to 13 of 20 caught (65%, against 70%), and the lane's sign-off failed::
+
+    FAIL  mutants      1 of 2 items passed, 243 s
+            fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+Three survivors were weaknesses of the tests, not of the design:
+
+- 104, the new look-ahead term held at 0, only restores the lost cycle, which
+  the cluster testbench does not time;
+- 103, the reset of v23's pending bits inverted, leaves v23 never pending; no
+  test chained through an odd-bank register;
+- 99, an ``offered_ok`` term, only breaks the 12-cycle bound.
+
+The lane's unit bench now runs the chain through the odd bank as well, and it
+and the density bench are the lane's own benches in its sign-off
+configuration (``[[extra_bench]]``, ports only, since the mutants run puts the
+lane's netlist in their place). They catch all three, and the lane passes
+with 16 of 20; the final lane passes with 15 of 20 by the cluster testbench
+alone. The tool counts such benches only outside a release, so the lane's
+release bar is open (``lane-release-mutants`` in ``signoff/pending``).
+
+At the cluster, the draw now holds the new term's write-register part in
+lane 1 (``cluster-survivor-97``, final revision 99). The density bench did
+not catch that mutant on a copy of the RTL at first, because no case made
+group 7 wait on a pending group. The three waiting cases above were added for
+it, and they fail on a lane copy without that term; the cluster testbench,
+which is locked, still does not time it, so it stays a listed survivor.
+
+Layout and sign-off
+-------------------
+
+The machine had been replaced, so ``make -j4 signoff SIGNOFF_ARGS=--record``
+started on commit 77b216f from an empty build folder at 14:57 (times are of
+December 26, UTC), with the pinned thread counts: 8 for a lane's back end and
+7 for a cluster's.
+
+=========== ==================================================================
+Time        Event
+=========== ==================================================================
+15:50       Both lanes to their views (synthesis to ECO in about 55 minutes
+            each, side by side); their sign-offs start beside the clusters'
+            tree and global-route stages.
+16:17       ``SIGNOFF PASS lane: 29 passed``.
+16:31       ``SIGNOFF FAIL lane-final``: 28 passed, ``routing`` failed on one
+            Corner Spacing on M3 (net3555 and u_store/net2977 at 57.087
+            143.076 um). The router had ended with 0 violations and the
+            timing ECO had nothing to repair.
+16:33       The final cluster's detailed route, on the failing lane's views,
+            is stopped by its process id; the base cluster's route goes on.
+16:55       The final lane's ECO stage, with a route repair of those two nets
+            (commit e14605e), routes them again with 0 violations and writes
+            new views.
+17:21       ``SIGNOFF PASS lane-final: 29 passed``.
+17:27       The base cluster's route ends; its ECO chain starts, beside the
+            lane's sign-off again (on the committed benches, the same figures)
+            and the final cluster's tree and global route on the new views
+            (no overflow, 455,129 um).
+=========== ==================================================================
+
+============================= ================ ================ ============
+Figure                        Lane, before     Lane, mended     Final lane,
+                              (release 1.1)                     mended
+============================= ================ ================ ============
+Setup at SS                   +6.9 ps          +37.3 ps         +16.9 ps
+Hold at FF                    +10.8 ps         +4.9 ps          +10.0 ps
+Static drop                   0.2486%          0.258%           0.262%
+Own workload power            22.74 mW         22.60 mW         23.65 mW
+Utilization, plan's metric    44.16%           43.92%           47.15%
+SLVT share                    --               26.3%            26.6%
+============================= ================ ================ ============
+
+The mended lane's worst hold path runs from ``scan_in[1]`` into a slot's scan
+input, at +4.9 ps; the next is +11.2 ps, inside the lane. The lane keeps 8 ps
+for flat timing at the top on its internal paths, and this input is judged
+again by the cluster's flat timing with the top's scan driver in place.
+
+The base cluster was laid out on the mended lane's views: global route
+without overflow (407,429 um), detailed route with 0 violations (345,421 um,
+about 70 minutes). Its ECO read setup +2.1 ps at SS and hold +0.1 ps at FF
+before repair, repaired 99 slew misses, and routed 142 nets again with 0
+violations; by its own estimate of the changed nets setup is +25.3 ps and hold
+still +0.1 ps at FF, a path that the repair did not take. The slew round then
+routed 8 nets again, and its detailed route still had 231 violations in its
+third optimization iteration when this record was written, so the route
+repair, the closing round and the sign-off of the base cluster are still to
+run.
+
+The final cluster's placement was kept; its tree, global route (no overflow,
+455,129 um) and detailed route (0 violations, 385,151 um) ran again on the
+repaired final lane's views, beside the base cluster's ECO chain at the
+lowest priority. Its ECO chain and sign-off are still to run.
+
+What was not done
+-----------------
+
+- Neither cluster is signed off on the mended RTL, so the clusters' power,
+  drop, port skew and flat timing on it are not measured. Release 1.1's
+  figures for both clusters come from the RTL before the mend
+  (:doc:`gating-1`).
+- The lane's release bar for mutants is open: at a release only the cluster
+  testbench counts, and it catches 13 of the lane's 20 control mutants.
+- The mended lane's ``scan_in[1]`` hold path has +4.9 ps; the cluster's flat
+  timing has not judged it yet.
+- ``make duty-mutants`` was not run again on the mended RTL; its patches
+  apply to it unchanged.
+- The cluster's mutant 97 (the new term's write-register part in lane 1) and
+  103 (a store-queue gate enable during reset) survive the cluster testbench
+  and are listed in ``signoff/pending``.

@@ -22,23 +22,21 @@ The full routed pictures are [the base cluster](runs/cluster_signoff.png),
 [the final revision's](runs/cluster_final_signoff.png) and
 [the final revision's lane](runs/lane_final_revision_routed.png).
 
-**Status: release 1.0, signed off; release 1.1 in progress.** Release 1.1
-gates the clocks of the twenty register files to cut the workload's power by
-at least 20% at every level, in release 1.0's outline, pins and testbench
-([gating-1](runs/gating-1.rst), specification, register-file clock gating).
-Its RTL and tests are in (commits cb3e442 and 35b1ceb). Both lanes are laid
-out again and signed off step by step (commit 206a287): `SIGNOFF PASS lane`
-and `SIGNOFF PASS lane-final` (29 passed each), with the workload's own power
-at 22.74 and 23.67 mW against the targets of 27.98 and 28.78 mW. The base
-cluster, laid out again on a corrected top tree (commit b3a3997), is signed
-off step by step: `SIGNOFF PASS cluster` (30 passed), own workload power
-102.18 mW against the 134.5 mW target (commit 0ad8344), and so is the final
-cluster: `SIGNOFF PASS cluster-final` (30 passed), 107.21 mW against the
-138.8 mW target, with thin margins (setup +0.8 ps, hold +1.3 ps). Every
-level is thus signed off at release 1.1 in one build folder, stage by stage;
-commit b3a3997 changed only the clusters' stages.
-Release 1.1's clean release run has not been made, so release 1.1 is not
-declared. Release 1.0 stays buildable from its commit.
+**Status: release 1.0, signed off; the lane's density-time mend is being
+laid out again at every level.** Commit 77b216f mends the lane's `op_ready`
+look-ahead, which lost one issue cycle after an operation whose group 6 is
+dense and whose group 7 is not (10 cycles an operation for 9 under lane mask
+0x1F111111), and `make density` now holds every operation to its density
+time ([density-time-1](runs/density-time-1.rst)). That RTL change needs new
+layouts of both lanes and both clusters, which this machine builds from an
+empty folder. Both lanes are signed off on it. The base cluster is laid out
+again through its ECO and the final cluster through detailed route, and
+neither is signed off yet. Release 1.1, which gates the clocks of the
+twenty register files to cut the workload's power by at least 20% at every
+level ([gating-1](runs/gating-1.rst)), was signed off step by step on the RTL
+before the mend (commits 206a287 and b3a3997); its release run has not been
+made, so release 1.1 is not declared. Release 1.0 stays buildable from its
+commit.
 
 **Release 1.0.** Release 1.0 is commit 4d1ee70. From a
 clean clone of it, with an empty build folder, `make -j2 signoff` ended with
@@ -105,6 +103,7 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Dense workload | at least 7.6 elements a cycle | 8.0 | `signoff` bench, lane and cluster | a4f233b |
 | Sparse workload, independent operations with one or two active elements a group | at least 3.8 groups a cycle | 4.0 | `signoff` bench | a4f233b |
 | Chained sparse rate | 3.2 groups a cycle, as specified | 3.2 | `signoff` bench `chain` | a4f233b |
+| Density time at operation boundaries | every operation takes the sum of its groups' cycles, by the specification's rules | 38 cases: independent operations under ADD, FMA and CMPEQ, chains, and operations behind a group 7 that waits on a pending group; every transfer and done gap as the rule gives, in both revisions; the RTL before the mend fails 22 of them (10 cycles for 9 under 0x1F111111) | `make density density-final density-fault` (CI) | d91fca8 |
 | Bench against the model | every run passes | bench 15 of 15 (lane), 16 of 16 (cluster); gatesim 24 of 24 at the cluster | `signoff` lane and cluster, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
 | Mutants | 85% of 30, 70% of 20 in control | cluster 29 of 30 and 20 of 20; lane passes (survivors listed in `signoff/pending`) | `signoff` mutants | a4f233b |
 | Line and branch coverage | 90% | lane 100% lines, 99.6% branches (bc9aead); cluster 99.28%, 99.14% | `signoff` coverage | a4f233b |
@@ -115,9 +114,11 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Lane die area | at most 12,800 um2 | 12,772 um2, goal passed | `signoff` lane goals | 1b3b57f |
 | Lane static IR drop | 0.75% | 0.251% VDD, 0.293% VSS | `signoff` lane ir | 1b3b57f |
 | Lane workload power, release 1.1 | at most 27.98 mW, 20% under release 1.0's 34.97 mW | 22.74 mW (sign-off's 38.74 mW less the 16 mW added for the register files) | `signoff` lane power and goals, [gating-1](runs/gating-1.rst) | 6f98f81 |
-| Lane at release 1.1 | SIGNOFF PASS, drop at most 0.5% with 4 mW a register file | `SIGNOFF PASS lane: 29 passed`; setup +6.9 ps, hold +10.8 ps, drop 0.2486%, utilization 44.16% | `signoff` lane, `make lane-layout-checks` | 6f98f81 |
+| Lane at release 1.1, before the density-time mend | SIGNOFF PASS, drop at most 0.5% with 4 mW a register file | `SIGNOFF PASS lane: 29 passed`; setup +6.9 ps, hold +10.8 ps, drop 0.2486%, utilization 44.16% | `signoff` lane, `make lane-layout-checks` | 6f98f81 |
 | Cluster workload power, release 1.1 | at most 134.5 mW, 20% under release 1.0's 168.16 mW | 102.18 mW (sign-off's 180.18 mW less 78 mW added); derived 102.9 mW from the duty table | `signoff` cluster power and goals, [gating-1](runs/gating-1.rst) | b3a3997 |
-| Cluster at release 1.1 | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster: 30 passed` on the second tree; setup +28.8 ps SS, hold +5.5 ps FF, port skew 48.6 ps (at most 55.6), mean arrival 403.2 ps, clock slew 20.9 ps TT, drop 1.5823%; own flat timing (setup +6.9 ps, hold +5.5 ps), scan and layout checks pass. The first layout failed on setup (-18.1 ps) and port skew (62.6 ps) | `signoff` cluster --record, `make flat-timing scan-shift layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
+| Cluster at release 1.1, before the density-time mend | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster: 30 passed` on the second tree; setup +28.8 ps SS, hold +5.5 ps FF, port skew 48.6 ps (at most 55.6), mean arrival 403.2 ps, clock slew 20.9 ps TT, drop 1.5823%; own flat timing (setup +6.9 ps, hold +5.5 ps), scan and layout checks pass. The first layout failed on setup (-18.1 ps) and port skew (62.6 ps) | `signoff` cluster --record, `make flat-timing scan-shift layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
+| Lane after the density-time mend | SIGNOFF PASS, own workload power at most 27.98 mW | `SIGNOFF PASS lane: 29 passed`; setup +37.3 ps SS, hold +4.9 ps FF (below the lane's 8 ps on one scan input path, see the open items), drop 0.258%, own workload power 22.60 mW (sign-off's 38.60 mW less 16 mW), mutants 86.7% and 80% with the lane's own benches (65% by the testbench alone); utilization 43.92%, SLVT 26.3% | `signoff` lane --record, `make lane-layout-checks`, [density-time-1](runs/density-time-1.rst) | 77b216f (RTL), d91fca8 (benches) |
+| Cluster after the density-time mend | SIGNOFF PASS, own workload power at most 134.5 mW | not signed off yet: detailed route 0 violations (345,421 um), its ECO routed with 0 violations (the ECO's own estimate: setup +25.3 ps SS, hold +0.1 ps FF), slew round running at this commit; the row above holds release 1.1's figures on the RTL before the mend | `signoff` cluster --record, `make flat-timing scan-shift layout-checks`, [density-time-1](runs/density-time-1.rst) | 77b216f |
 | Cluster setup, SS, routed | no negative slack | +6.5 ps | `signoff` cluster, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
 | Cluster hold, FF, routed | no negative slack | +7.4 ps | `signoff` cluster | a4f233b |
 | Cluster clock | within sign-off's clock limits | slew 22.9 ps at TT, port skew 24.7 ps at SS, mean arrival 419.2 ps at SS | `signoff` cluster clocks | a4f233b |
@@ -148,9 +149,11 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Lane setup and hold | no negative slack, 8 ps hold at the lane | +24.7 ps SS, +8.7 ps FF | `signoff` lane-final | 94d42f2 |
 | Lane sign-off | SIGNOFF PASS | `SIGNOFF PASS lane-final: 29 passed` (a first run failed only `record`, as the configuration had no row yet) | `signoff` lane-final --record | 94d42f2 |
 | Lane workload power, release 1.1 | at most 28.78 mW, 20% under release 1.0's 35.98 mW | 23.67 mW (sign-off's 39.67 mW less 16 mW) | `signoff` lane-final power and goals, [gating-1](runs/gating-1.rst) | 6f98f81 |
-| Lane at release 1.1 | SIGNOFF PASS, at most 48% | `SIGNOFF PASS lane-final: 29 passed`; setup +21.9 ps, hold +10.3 ps, drop 0.2724%, utilization 47.33% | `signoff` lane-final, `make lane-final-layout-checks` | 6f98f81 |
+| Lane at release 1.1, before the density-time mend | SIGNOFF PASS, at most 48% | `SIGNOFF PASS lane-final: 29 passed`; setup +21.9 ps, hold +10.3 ps, drop 0.2724%, utilization 47.33% | `signoff` lane-final, `make lane-final-layout-checks` | 6f98f81 |
 | Cluster workload power, release 1.1 | at most 138.8 mW, 20% under release 1.0's 173.52 mW | 107.21 mW (sign-off's 185.21 mW less 78 mW added) | `signoff` cluster-final power and goals, [gating-1](runs/gating-1.rst) | b3a3997 |
-| Cluster at release 1.1 | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster-final: 30 passed`; setup +0.8 ps SS, hold +1.3 ps FF, port skew 34.1 ps, mean arrival 407.7 ps, clock slew 26.3 ps TT, drop 1.6211%; own flat timing (the same worst paths), scan, frame and layout checks pass | `signoff` cluster-final --record, `make flat-timing-final scan-shift-final final-layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
+| Cluster at release 1.1, before the density-time mend | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster-final: 30 passed`; setup +0.8 ps SS, hold +1.3 ps FF, port skew 34.1 ps, mean arrival 407.7 ps, clock slew 26.3 ps TT, drop 1.6211%; own flat timing (the same worst paths), scan, frame and layout checks pass | `signoff` cluster-final --record, `make flat-timing-final scan-shift-final final-layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
+| Lane after the density-time mend | SIGNOFF PASS, own workload power at most 28.78 mW | `SIGNOFF PASS lane-final: 29 passed` after the route repair; setup +16.9 ps SS, hold +10.0 ps FF, drop 0.262%, own workload power 23.65 mW (39.65 mW less 16 mW), mutants 86.7% and 85%; utilization 47.15%, SLVT 26.6%, `frame_check` pass. The first layout failed only `routing` (one Corner Spacing on M3) | `signoff` lane-final --record, [density-time-1](runs/density-time-1.rst) | 77b216f (RTL), e14605e (route repair) |
+| Cluster after the density-time mend | SIGNOFF PASS | not signed off yet: tree and global route on the repaired final lane's views with no overflow (455,129 um), detailed route 0 violations (385,151 um) | [density-time-1](runs/density-time-1.rst) | e14605e |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
 | Cluster layout | routed and signed off | global route +30.2 ps, no overflow; detailed route 0 violations (73 min); the ECO routed clean; the closing round moved one clock pin and resized 12 cells, routed clean | [cluster-grid-3](runs/cluster-grid-3.rst), [cluster-close-1](runs/cluster-close-1.rst) | 1f85e14 |
 | Cluster static IR drop | 2.25% | VDD 1.4706%, VSS 1.8531% (columns on the mesh alone had read VSS 2.3679% before the ECO, fixed by M6 at M8's pitch) | `signoff` cluster-final ir | a4f233b |
@@ -167,15 +170,37 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not made yet: its clean release run (about five and a half
-  hours at `make -j2`) has not been made. All four levels are signed off
-  step by step only ([gating-1](runs/gating-1.rst)).
-- The final cluster passes at release 1.1 with setup +0.8 ps at SS and hold
-  +1.3 ps at FF. Its ECO's repair read +40.6 ps by the estimate of the nets it
-  changed and -31.9 ps once they were routed (the base cluster's estimate
-  held within 6 ps); the closing round's two pin swaps on the worst path
-  (`u_seq/dispatch_pointer` to a mask register's clock-gate enable) closed it.
-  A rebuild that differs in any stage could miss by a few picoseconds.
+- The density-time mend (commit 77b216f) is laid out again and signed off at
+  both lanes only so far. The base cluster's slew and closing rounds, the
+  final cluster's ECO chain and both clusters' sign-offs and own checks are
+  still to run ([density-time-1](runs/density-time-1.rst)). Release 1.1 is not
+  made: its clean release run (about five and a half hours at `make -j2`) has
+  not been made, and it now waits for all four levels on the mended RTL.
+- At release 1.1's lane mutants bar, only the cluster testbench counts: it
+  catches 13 of the lane's 20 control mutants (65%, against 70%) once the
+  mend's look-ahead term entered the draw. The lane's own benches, which
+  sign-off counts outside a release, catch three more, among them the mend's
+  term held at 0; the testbench is locked, so `signoff run --release` would
+  fail the lane's `mutants` (`lane-release-mutants` in `signoff/pending`). The
+  final lane's draw reaches 75% by the testbench alone.
+- The mended lane's worst hold path at FF is `scan_in[1]` into a slot's scan
+  input, at +4.9 ps, under the 8 ps that the lane keeps for flat timing at the
+  top; every internal path has at least +11.2 ps. The cluster's flat timing
+  judges that path with the top's scan driver in place; it has not run yet on
+  the mended layouts.
+- Sign-off's routing check found one Corner Spacing on M3 in the first final
+  lane on the mended RTL that the detailed router had not counted. The final
+  lane's ECO stage now routes the two nets again
+  (`flow/lane/final_route_fix.rpt`, commit e14605e); the check has no
+  counterpart in the flow, so a next layout change can bring another such miss
+  to light only at sign-off.
+- Before the mend, the final cluster passed at release 1.1 with setup +0.8 ps
+  at SS and hold +1.3 ps at FF. Its ECO's repair read +40.6 ps by the estimate
+  of the nets it changed and -31.9 ps once they were routed (the base
+  cluster's estimate held within 6 ps); the closing round's two pin swaps on
+  the worst path (`u_seq/dispatch_pointer` to a mask register's clock-gate
+  enable) closed it. A rebuild that differs in any stage could miss by a few
+  picoseconds.
 - The first base-cluster layout of release 1.1 failed sign-off on setup and
   port skew because the tree builder put the top's 57 clock gates on a macro
   tree clustered by fours within 315 um, and its latency balancing then added
@@ -186,59 +211,60 @@ The sizing choice and the counts for one, two and three slots are in
   the load buffer's input registers sit on a leaf that the tree reaches
   through a long wire. The flow's closing-round estimate had read that first
   layout's failing input path at +17.6 ps, against sign-off's -18.1 ps.
-- The base lane's setup slack fell from +23.8 to +6.9 ps at release 1.1. The
-  worst path is unchanged logic in the slot FMA; the lane's tree is one buffer
-  stage deeper because the tree builder gives the two write-register gates a
-  root branch of their own, so the registers' mean clock is 23 ps later at SS
-  and 12 ps later at FF than at release 1.0, and the routed base lane has 135
-  more hold buffers (2,433).
-- The gating's power-only mutants (lane mutants 0, 14, 15, 97 and 103 of the
-  release 1.1 sign-off run) survive the bench, which cannot see power at the
-  ports. `make duty-mutants` shows the duty test catching each; mutant 107
-  (an extra even-bank read that the workload never triggers) is answered by a
-  bank-read check on other bench runs (see `signoff/pending`).
+- The base lane's setup slack fell from +23.8 to +6.9 ps at release 1.1, and
+  is +37.3 ps on the mended RTL's layout. The worst path was unchanged logic
+  in the slot FMA; the lane's tree is one buffer stage deeper because the tree
+  builder gives the two write-register gates a root branch of their own, so
+  the registers' mean clock is 23 ps later at SS and 12 ps later at FF than at
+  release 1.0, and the routed base lane has 135 more hold buffers (2,433).
+- The gating's power-only mutants (lane mutants 0, 14, 15, 98 and 105 of the
+  sign-off run on the mended RTL, 0, 14, 15, 97 and 103 before it) survive the
+  bench, which cannot see power at the ports. `make duty-mutants` shows the
+  duty test catching each (its patches keep the earlier numbers); mutant 109
+  (107 before, an extra even-bank read that the workload never triggers) is
+  answered by a bank-read check on other bench runs (see `signoff/pending`).
 - Release run 1 was not one uninterrupted make: a scheduling fault (two
   cluster routes beside two cluster sign-offs) let the out-of-memory killer
   stop a route, and the end of a session cut two ECO stages. Each cut stage
   ran again from its beginning in the same folder; see
-  [release-1](runs/release-1.rst). Uninterrupted, it would take about five hours
-  at `make -j2`: the sum of the base cluster's stages and sign-off in this
-  run, nearly four hours of it from the detailed route on.
+  [release-1](runs/release-1.rst). Uninterrupted, it would take about five
+  hours at `make -j2`: the sum of the base cluster's stages and sign-off in
+  this run, nearly four hours of it from the detailed route on.
 - The cluster's VSS drop was closed at the third attempt
-  ([cluster-grid-3](runs/cluster-grid-3.rst)): 1.9713% in the base and
-  1.8531% in the final revision against 2.25%. It is computed at the register
-  files' own 4.97 mW, above the requirements' figures, so it is an upper
-  bound.
+  ([cluster-grid-3](runs/cluster-grid-3.rst)): 1.9713% in the base and 1.8531%
+  in the final revision against 2.25%. It is computed at the register files'
+  own 4.97 mW, above the requirements' figures, so it is an upper bound.
 - Each cluster spends two to three hours in its ECO chain: the ECO (47 to 70
   minutes; on the base its router stopped on DRT-1231 and ran a second whole
   pass), the route repair (about 40 minutes when the ECO's router leaves
   violations; 536 on the base), the slew round, and the closing round (about
   40 minutes when it has something to repair). The ECO's estimates for the
-  nets it changes can read a path a few picoseconds better than the
-  extraction after routing; the closing round repairs what that leaves.
+  nets it changes can read a path a few picoseconds better than the extraction
+  after routing; the closing round repairs what that leaves.
 - The tree builder can leave a register on a leaf net whose buffer stands far
   away (79 um in the final cluster). The closing round moves such a clock pin
   to a nearer leaf net; the tree stage itself has not been changed.
-- `make handoff` has built the views of all four levels from release run
-  1's databases; each manifest names a sign-off run of that make that says
-  PASS. Sign-off extracts with one set of RC rules, so the SPEF
-  files of the three corners are identical.
-- Twice, make computed other names for the clusters' closing-round stamps
-  than the ones it had built (the same wrong name for the base cluster, in
-  two checkouts), and the hand-off targets stopped on the missing stamps
-  without writing anything; run again a few minutes later, they computed the
-  built names. The cause was not found: twenty dry runs during a sign-off
-  gave the right name, no file of the clone changed meanwhile, and leaving
-  out any one hashed file does not give the wrong name
-  ([cluster-close-1](runs/cluster-close-1.rst), [release-1](runs/release-1.rst)).
-  The flow's hash functions stop make on an empty shell result. Every stamp
-  now has the list of its hashed inputs beside it, and a stage that reruns or
-  a hand-off that misses its stamp prints the inputs that differ from the
-  newest stamp of that stage (`flow/scripts/stamp_inputs.py`), so a next
-  occurrence will name its cause. While that was built, one `make -n
-  signoff` on a frozen copy computed another cluster synthesis name in the
-  recursive make of the own checks than in the top-level make, with no file
-  changed; it did not recur in about 70 reruns.
+- `make handoff` has built the views of all four levels from release run 1's
+  databases; each manifest names a sign-off run of that make that says PASS.
+  Sign-off extracts with one set of RC rules, so the SPEF files of the three
+  corners are identical.
+- Twice, make computed other names for the clusters' closing-round stamps than
+  the ones it had built (the same wrong name for the base cluster, in two
+  checkouts), and the hand-off targets stopped on the missing stamps without
+  writing anything; run again a few minutes later, they computed the built
+  names. The cause was not found: twenty dry runs during a sign-off gave the
+  right name, no file of the clone changed meanwhile, and leaving out any one
+  hashed file does not give the wrong name
+  ([cluster-close-1](runs/cluster-close-1.rst),
+  [release-1](runs/release-1.rst)). The flow's hash functions stop make on an
+  empty shell result. Every stamp now has the list of its hashed inputs beside
+  it, and a stage that reruns or a hand-off that misses its stamp prints the
+  inputs that differ from the newest stamp of that stage
+  (`flow/scripts/stamp_inputs.py`), so a next occurrence will name its cause.
+  While that was built, one `make -n signoff` on a frozen copy computed
+  another cluster synthesis name in the recursive make of the own checks than
+  in the top-level make, with no file changed; it did not recur in about 70
+  reruns.
 - The copy of the base's grid creates the VDD terminal before VSS, so the
   final lane's abstract lists the two supply pins in the other order.
 - `lock` needs the project's work folder around the checkout: a clone
@@ -255,15 +281,18 @@ The sizing choice and the counts for one, two and three slots are in
   worst paths at placement on outline 2, in both revisions, run into and
   within the slots' FMA and not through the scanner's select fanout, so the
   copies are not kept.
-- Six mutants survive the base bench and one more the final revision's
-  (`cluster-final` 4, which changes `cmp_data` only while `cmp_valid` is
-  low); each is listed with its reason in `signoff/pending`.
+- On the mended RTL, eight mutants survive the lane's benches and four the
+  cluster's (two of them new: the mend's write-register term in lane 1, which
+  the lane's density bench catches, and a store-queue gate enable that only
+  changes power), and the final revision's add `cluster-final` 4, which
+  changes `cmp_data` only while `cmp_valid` is low; each is listed with its
+  reason in `signoff/pending`.
 - The senders of the lane's store bus and of the shared load bus act on the
   receiver's registered ready in the same cycle, an exception to the rule that
   every lane pin is registered on both sides (see the interface's lane
   partition section).
-- The RTL assertions are off until a reset has been seen, so they do not
-  check the first cycles of a run from a random state.
+- The RTL assertions are off until a reset has been seen, so they do not check
+  the first cycles of a run from a random state.
 - The scan check cannot tell two chains of one clock swapped end for end, and
   simulates shift only, without delays.
 
@@ -296,17 +325,22 @@ probe at every register file and lane write-register gate and checks the
 gated clock edges against the specification's duty table, `make duty-fault`
 shows it failing on a read gate opened a cycle late, and `make duty-reads`
 checks on four other bench runs that each bank is read exactly when an
-operand lies in it. `make duty-mutants` (outside CI, about 25 minutes) shows
+operand lies in it. `make density` runs the lane's density-time bench, which
+holds every gap between operations' transfers and done beats to the
+density-time and chaining rules, and `make density-fault` shows it failing on
+the RTL before the mend. `make duty-mutants` (outside CI, about 25 minutes) shows
 these tests failing on each of the gating's power-only mutant survivors.
 For the final revision it builds the patched copy (`make final-tree`) and runs
 the design and bench checks at both levels (`make function-final`) and the
-four-state reset simulation of its RTL (`make reset-x-final`) and the duty
-test (`make duty-final`). A clean run
+four-state reset simulation of its RTL (`make reset-x-final`), the duty
+test (`make duty-final`) and the density bench (`make density-final`). A clean run
 with an empty HOME took 23 minutes on this machine before the final
 revision's checks were added (commit 66334d9), and 28 minutes with them
 while other runs shared the machine (commit b67acb0). With the duty tests,
 a clean run of commit 48a4a96 took 47 minutes beside two cluster ECO routes,
-and one of commit b3a3997 41 minutes beside two cluster routes.
+one of commit b3a3997 41 minutes beside two cluster routes, and one of
+commit e14605e, with the density tests, 75 minutes beside a cluster ECO, a
+cluster route and a lane sign-off.
 
 `make signoff` builds both revisions at both levels from the committed files
 to GDS, writes the lanes' views, runs `signoff` at each (`lane`, `cluster`,

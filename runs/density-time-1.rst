@@ -169,10 +169,18 @@ about 70 minutes). Its ECO read setup +2.1 ps at SS and hold +0.1 ps at FF
 before repair, repaired 99 slew misses, and routed 142 nets again with 0
 violations; by its own estimate of the changed nets setup is +25.3 ps and hold
 still +0.1 ps at FF, a path that the repair did not take. The slew round then
-routed 8 nets again, and its detailed route still had 231 violations in its
-third optimization iteration when this record was written, so the route
-repair, the closing round and the sign-off of the base cluster are still to
-run.
+routed 8 nets again, with 0 violations after six optimization iterations.
+On that extracted layout the closing round read setup at SS far worse than the
+ECO's estimate::
+
+    eco_close before: setup -46.71 ps, hold 18.83 ps (slow)
+    eco_close before: setup 131.59 ps, hold 0.39 ps (fast)
+    eco_close after repair (changed nets estimated): setup 10.01 ps, hold 18.83 ps (slow)
+
+Four register-file read clocks at the top stay at 63.5 to 64.2 ps of slew at
+SS on their own gates' nets, which the round leaves as they are (sign-off's
+limit is 60 ps at TT). The closing round's route and the base cluster's
+sign-off are still to run.
 
 The final cluster's placement was kept; its tree, global route (no overflow,
 455,129 um) and detailed route (0 violations, 385,151 um) ran again on the

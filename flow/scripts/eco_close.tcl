@@ -320,7 +320,32 @@ foreach net $reroute {
 }
 puts "eco_close: [llength $reroute] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_close_drc.rpt -droute_end_iter 20 -verbose 1
+
+# As in the ECO, the router can stop with DRT-1231 on a pin of a net that this round never
+# touched: that net's wires go too and the route runs again, a few times at most.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_close_drc.rpt -droute_end_iter 20 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt == 4 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {line pin_name} $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco_close: routing again without the wires of [$net getName], for $pin_name"
+  }
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_close_antennas.log
 if {![design_is_routed]} {

@@ -179,8 +179,21 @@ ECO's estimate::
 
 Four register-file read clocks at the top stay at 63.5 to 64.2 ps of slew at
 SS on their own gates' nets, which the round leaves as they are (sign-off's
-limit is 60 ps at TT). The closing round's route and the base cluster's
-sign-off are still to run.
+limit is 60 ps at TT). The round resized 11 hold buffers and routed 11 nets
+again, and its detailed route stopped::
+
+    [ERROR DRT-1231] Pin u_seq/g_entry\[0\].entry\[32\]$_DFF_P_/SE does not have access point
+
+That pin's net had not been touched. The ECO meets the same stop and routes
+again without the wires of that pin's net; the closing round now does the
+same (commit 55e91ea), and its second run went on past the stop::
+
+    eco_close: routing again without the wires of net6265, for u_seq/g_entry\[0\].entry\[32\]$_DFF_P_/SE
+
+Its detailed route had 168 violations left after the second optimization
+iteration when the session ended, so the closing round, the base cluster's
+sign-off and its own checks are still to run. The stages before it are saved
+under their names in the build folder.
 
 The final cluster's placement was kept; its tree, global route (no overflow,
 455,129 um) and detailed route (0 violations, 385,151 um) ran again on the

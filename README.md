@@ -118,7 +118,7 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Cluster workload power, release 1.1 | at most 134.5 mW, 20% under release 1.0's 168.16 mW | 102.18 mW (sign-off's 180.18 mW less 78 mW added); derived 102.9 mW from the duty table | `signoff` cluster power and goals, [gating-1](runs/gating-1.rst) | b3a3997 |
 | Cluster at release 1.1, before the density-time mend | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster: 30 passed` on the second tree; setup +28.8 ps SS, hold +5.5 ps FF, port skew 48.6 ps (at most 55.6), mean arrival 403.2 ps, clock slew 20.9 ps TT, drop 1.5823%; own flat timing (setup +6.9 ps, hold +5.5 ps), scan and layout checks pass. The first layout failed on setup (-18.1 ps) and port skew (62.6 ps) | `signoff` cluster --record, `make flat-timing scan-shift layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
 | Lane after the density-time mend | SIGNOFF PASS, own workload power at most 27.98 mW | `SIGNOFF PASS lane: 29 passed`; setup +37.3 ps SS, hold +4.9 ps FF (below the lane's 8 ps on one scan input path, see the open items), drop 0.258%, own workload power 22.60 mW (sign-off's 38.60 mW less 16 mW), mutants 86.7% and 80% with the lane's own benches (65% by the testbench alone); utilization 43.92%, SLVT 26.3% | `signoff` lane --record, `make lane-layout-checks`, [density-time-1](runs/density-time-1.rst) | 77b216f (RTL), d91fca8 (benches) |
-| Cluster after the density-time mend | SIGNOFF PASS, own workload power at most 134.5 mW | not signed off yet: detailed route 0 violations (345,421 um), its ECO routed with 0 violations (the ECO's own estimate: setup +25.3 ps SS, hold +0.1 ps FF), slew round routed clean; the closing round read setup -46.7 ps SS and hold +0.4 ps FF on the extracted layout and was repairing at the stop (its estimate +10.0 ps); the row above holds release 1.1's figures on the RTL before the mend | the flow's route, ECO, slew and closing-round logs, [density-time-1](runs/density-time-1.rst) | 77b216f |
+| Cluster after the density-time mend | SIGNOFF PASS, own workload power at most 134.5 mW | not signed off yet: detailed route 0 violations (345,421 um), its ECO routed with 0 violations (the ECO's own estimate: setup +25.3 ps SS, hold +0.1 ps FF), slew round routed clean; the closing round read setup -46.7 ps SS and hold +0.4 ps FF on the extracted layout (its estimate after repair +10.0 ps), stopped on DRT-1231 in its route, and now routes again without the stopping pin's net (commit 55e91ea); that route had 168 violations left in its optimization iterations when the session ended, and the sign-off has not run; the row above holds release 1.1's figures on the RTL before the mend | the flow's route, ECO, slew and closing-round logs, [density-time-1](runs/density-time-1.rst) | 77b216f |
 | Cluster setup, SS, routed | no negative slack | +6.5 ps | `signoff` cluster, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
 | Cluster hold, FF, routed | no negative slack | +7.4 ps | `signoff` cluster | a4f233b |
 | Cluster clock | within sign-off's clock limits | slew 22.9 ps at TT, port skew 24.7 ps at SS, mean arrival 419.2 ps at SS | `signoff` cluster clocks | a4f233b |

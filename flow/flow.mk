@@ -388,8 +388,10 @@ endef
 # Closing round (eco_close.tcl) after the slew round, on its extracted result, which it saves
 # in slew/ on its first run and starts from each time: clock sinks over ECO_CLOCK_SLEW ps at SS
 # (73.8 ps at TT against sign-off's 60 is 80.1 at SS) move to a nearer leaf net, and setup
-# misses get sizing only. With nothing to repair the slew round's result stands.
-ECO_CLOSE_SETTINGS := ECO_CLOCK_SLEW=60 ECO_CLOCK_SKEW=10 ECO_CLOCK_FANOUT=20 ECO_CLOSE_SETUP_MARGIN=10
+# misses get sizing only, nets over ECO_CLOSE_FANOUT loads on them split loads, and hold under the
+# ECO's hold margin a repair to it. With nothing to repair the slew round's result stands.
+ECO_CLOSE_SETTINGS := ECO_CLOCK_SLEW=60 ECO_CLOCK_SKEW=10 ECO_CLOCK_FANOUT=20 ECO_CLOSE_SETUP_MARGIN=25 \
+  ECO_CLOSE_FANOUT=32 ECO_CLOSE_SPLIT_CELL=BUFx12f_ASAP7_75t_SL
 ECO_CLOSE_FILES := 6_final.odb 6_final.spef 6_final.gds 6_final.def 6_final.v 6_1_fill.odb 6_1_fill.sdc
 
 # (stamps, ECO stamp's hash, ECO command, results, reports)

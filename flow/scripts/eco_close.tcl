@@ -12,10 +12,18 @@
 #   the same gate or port drives through the same number of inversions, whose driver's
 #   arrival is within ECO_CLOCK_SKEW ps of its own driver's, and which then has at most
 #   ECO_CLOCK_FANOUT sinks; a sink with no such net stops the round;
-# - setup misses are repaired by sizing and pin swaps only, to ECO_CLOSE_SETUP_MARGIN ps;
-# - hold is repaired to ECO_HOLD_MARGIN ps if it misses afterwards.
-# Only the cells it resizes move, and only the nets that it changes or that touch a changed
-# cell are routed again. With nothing to repair it writes nothing.
+# - a net with more than ECO_CLOSE_FANOUT loads on a path under the setup margin gets its loads
+#   split behind new buffers (ECO_CLOSE_SPLIT_CELL): sign-off's extraction read the base
+#   cluster's 127-load enable net of the load buffer's input register 25 to 35% slower than
+#   the flow's (0.365 ns of slew at its far pins at SS, against the limit of 0.32), and the
+#   ECO's slew repair had only put repeaters in series ahead of it;
+# - setup misses are repaired by sizing and pin swaps only, to ECO_CLOSE_SETUP_MARGIN ps
+#   (sign-off read the worst paths 16 to 53 ps worse than this round's estimate after repair);
+# - hold is repaired to ECO_HOLD_MARGIN ps where it is under that margin afterwards (sign-off
+#   read -5.6 ps on a scan input that this round read at +0.4 ps).
+# Only new and resized cells move, and the nets that it changes, whose pins change (pin swaps
+# included) or that touch a changed cell are routed again. With nothing to repair it writes
+# nothing.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/slew/6_final.odb
@@ -124,6 +132,22 @@ array set before_place {}
 foreach inst [$block getInsts] {
   set before_master([$inst getName]) [[$inst getMaster] getName]
   set before_place([$inst getName]) [$inst getLocation]
+}
+proc close_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set before_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set before_pins([$net getName]) [close_net_pins $net]
+  }
 }
 
 global_route -start_incremental
@@ -234,9 +258,66 @@ foreach outlier $outliers {
   lappend moved_pins $pin
 }
 
+# A net on a path under the setup margin with more than ECO_CLOSE_FANOUT loads: its loads are
+# sorted by x and split into equal groups of at most that many, each behind a new buffer at the
+# group's centre, so that each wire serves one group.
+set split_limit $::env(ECO_CLOSE_FANOUT)
+set split_nets {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_CLOSE_SETUP_MARGIN)] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $pin]
+    if {[lsearch -exact $split_nets $sta_net] >= 0} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $sta_net -filter "direction==input"]
+    if {[llength $loads] > $split_limit} {
+      lappend split_nets $sta_net
+    }
+  }
+}
+set split_count 0
+foreach sta_net $split_nets {
+  set placed {}
+  foreach load [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+    lassign [close_center [sta::sta_to_db_pin $load]] x y
+    lappend placed [list $x $y $load]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {([llength $placed] + $split_limit - 1) / $split_limit}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  puts "eco_close: [get_full_name $sta_net] has [llength $placed] loads on a path under\
+    $::env(ECO_CLOSE_SETUP_MARGIN) ps, split into $groups groups"
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach entry $group {
+      lassign $entry x y load
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $load
+    }
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set at [list [expr {double($sum_x) / [llength $group] / $unit}] [expr {double($sum_y) / [llength $group] / $unit}]]
+    insert_buffer -buffer_cell $::env(ECO_CLOSE_SPLIT_CELL) -net $sta_net -load_pins $pins -location $at \
+      -buffer_name close_split_$split_count -net_name close_split_net_$split_count
+    incr split_count
+  }
+}
+if {$split_count > 0} {
+  close_slack_report "after $split_count split buffers (their nets estimated)"
+}
+
 set setup_worst [expr {min([close_worst slow max], [close_worst fast max])}]
 set hold_worst [expr {min([close_worst slow min], [close_worst fast min])}]
-if {[llength $changed_nets] == 0 && $setup_worst >= 0 && $hold_worst >= 0} {
+if {[llength $changed_nets] == 0 && $split_count == 0 && $setup_worst >= $::env(ECO_CLOSE_SETUP_MARGIN)
+    && $hold_worst >= $::env(ECO_HOLD_MARGIN)} {
   puts "eco_close: nothing to repair"
   exit
 }
@@ -263,7 +344,7 @@ if {$setup_worst < $::env(ECO_CLOSE_SETUP_MARGIN)} {
     -skip_buffer_removal -verbose
 }
 set hold_worst [expr {min([close_worst slow min], [close_worst fast min])}]
-if {$hold_worst < 0} {
+if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 }
 close_slack_report "after repair (changed nets estimated)"
@@ -305,6 +386,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       lappend reroute $net
     }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![info exists before_pins([$net getName])]
+      || $before_pins([$net getName]) ne [close_net_pins $net])} {
+    lappend reroute $net
   }
 }
 set reroute [lsort -unique $reroute]

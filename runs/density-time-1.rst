@@ -200,19 +200,149 @@ The final cluster's placement was kept; its tree, global route (no overflow,
 repaired final lane's views, beside the base cluster's ECO chain at the
 lowest priority. Its ECO chain and sign-off are still to run.
 
+Second build: sign-off of the clusters and a new closing round
+--------------------------------------------------------------
+
+The build folder of the first build was gone, so ``make -j3 signoff
+SIGNOFF_ARGS=--record`` started again on commit 86fbc33 from an empty folder
+at 21:36 on December 26 (times below are UTC, into December 27). Every stage
+came out as in the first build, and both lanes signed off with the same
+figures (``record`` not applicable: no figure changed).
+
+=========== ==================================================================
+Time        Event
+=========== ==================================================================
+22:27       ``SIGNOFF PASS lane: 29 passed``.
+22:50       ``SIGNOFF PASS lane-final: 29 passed``.
+23:23       The base cluster's detailed route ends (55 minutes, 0
+            violations); 23:39 the final cluster's (58 minutes).
+23:58       The base cluster's ECO ends: the same figures as in the first
+            build (setup +2.1 ps SS and hold +0.1 ps FF before repair, 99
+            slew misses, 142 nets routed again with 0 violations), this time
+            without a DRT-1231 stop.
+00:16       The final cluster's ECO ends: setup -16.6 ps SS and hold -1.7 ps
+            FF before repair, +40.6 ps and +8.0 ps by its estimate after it,
+            462 nets routed again with 0 violations.
+01:09       The base cluster's closing round ends as in the first build (8
+            cells upsized, one pin swap, the same DRT-1231 stop and second
+            route, 0 violations at the third optimization iteration); its
+            sign-off starts. 01:31 the final cluster's (two pin swaps, no net
+            routed again by the round itself).
+01:34       Both cluster sign-offs fail on ``slack``, the base's on
+            ``electrical`` too (below). The make is stopped by its process
+            group id, before the rest of either sign-off and the own checks
+            had ended.
+=========== ==================================================================
+
+The first sign-offs of both clusters on the mended RTL::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 69 pins over; worst u_load/_2886_/B 0.3652 ns (at most 0.32), u_load/_2891_/B 0.3651 ns (at most 0.32)
+    FAIL  slack        39 of 42 items passed
+            fail setup/func/SS: -0.043445 ns (at least 0), ld_valid to u_load/in_data[80]$_DFFE_PP_/D; 39 of 10977 endpoints miss, by 1.175 ns in all
+            fail hold/func/FF: -0.005557 ns (at least 0), scan_in[16] to u_load/gen_valid_group[2].bits[11]$_SDFF_PN0_/SI; 1 of 10969 endpoints miss, by 0.005557 ns in all
+
+    (cluster-final)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.000187 ns (at least 0), u_cmp/fold_issue$_SDFF_PN0_/QN to u_cmp/u_add/s1_shift[1]$_SDFF_PN1_/D; 1 of 12211 endpoints miss, by 0.000187 ns in all
+
+Cause, base cluster. The failing setup paths run from the ``ld_valid`` port
+through five hold buffers and an AND gate into the enable of the load
+buffer's 128-bit input register: one net of 127 loads (``u_load/net10274``),
+whose far pins are the slew misses. The ECO's slew repair had put two BUFx24
+in series ahead of it, which leaves the net's own wire as it was. A probe of
+the flow's extraction, one corner loaded, read the path at -5.9 ps after the
+ECO, -24.2 ps after the slew round and -31.7 ps after the closing round, whose
+estimate had read +10.0 ps after it upsized the path's hold buffers. The
+round itself reads the slew round's result with both corners loaded, at
+-46.7 ps. Sign-off's extraction reads the net slower again: 182 ps from the
+last BUFx24 through the AO21 at the far end, against 147 ps in the flow, and
+0.365 ns of slew at the far pins against 0.26 to 0.30 ns. The hold miss is a
+scan input of the load buffer that the round read at +0.4 ps at FF.
+
+Cause, final cluster. The endpoint that failed by 0.38 ps on the third grid
+before the closing round existed (``u_cmp/u_add/s1_shift[1]``), now from
+``u_cmp/fold_issue``: the round read -3.4 ps, swapped two pins, which by its
+estimate gave +15.5 ps, and sign-off read -0.19 ps.
+
+Fix (commit e3dbfee). The closing round now
+
+- splits the loads of any net with more than 32 loads on a path under the
+  setup margin: loads sorted by x into equal groups of at most 32, each
+  behind a new BUFx12f at the group's centre;
+- repairs setup by sizing and pin swaps to 25 ps instead of 10, for the 16
+  to 53 ps that sign-off read worse than the round's estimates;
+- repairs hold where it is under the ECO's 8 ps margin, not only where it
+  misses;
+- routes again every net whose pins changed. Pin swaps had been left to the
+  router, which found the old wires shorted to the swapped pins and routed
+  them again (183 violations at the final cluster's first iteration).
+
+A first version that set a fanout limit on the design for repair_design
+stopped openroad with signal 11 and was not used. The new round ran from the
+saved slew-round results of both clusters::
+
+    eco_close: u_load/net10274 has 127 loads on a path under 25 ps, split into 4 groups
+    eco_close after 4 split buffers (their nets estimated): setup 28.17 ps, hold 18.83 ps (slow)
+    eco_close after repair (changed nets estimated): setup 28.17 ps, hold 8.24 ps (fast)
+
+    (cluster-final)
+    eco_close: u_store/net5968 has 33 loads on a path under 25 ps, split into 2 groups
+    eco_close: u_store/net5967 has 41 loads on a path under 25 ps, split into 2 groups
+    eco_close after repair (changed nets estimated): setup 29.22 ps, hold 29.32 ps (slow)
+    eco_close after repair (changed nets estimated): setup 252.48 ps, hold 8.00 ps (fast)
+
+The base round added 8 hold buffers, the final's 39, with one resize and one
+pin swap.
+
+Both new rounds routed with 0 violations (the base's route again stopped once
+on DRT-1231 at the same pin and ran a second time without that net's wires),
+and at 02:21 both sign-offs and both revisions' own checks started side by
+side:
+
+======================= =============================== ===============================
+Figure                  Base cluster                    Final cluster
+======================= =============================== ===============================
+``signoff``             ``SIGNOFF PASS cluster: 30      ``SIGNOFF PASS cluster-final: 30
+                        passed``                        passed`` (``frozen`` included)
+Setup at SS             +27.0 ps                        +3.8 ps (``u_cmp/fold_issue`` to
+                                                        ``u_cmp/u_add/s1_shift[1]``)
+Hold at FF              +0.45 ps (``scan_in[17]`` to    +2.9 ps (``scan_in[17]`` to
+                        ``u_store/in_data[0][90]``)     ``u_mask/g_lane[1].pending[61]``)
+Static drop             VDD 1.58%, VSS 1.43%            VDD 1.62%, VSS 1.46%
+Sign-off power          179.59 mW                       185.14 mW
+Own workload power      101.59 mW (at most 134.5)       107.14 mW (at most 138.8)
+Wire length             345,320 um                      384,990 um
+Flat timing             setup +27.0 ps, hold +0.4 ps,   setup +2.0 ps, hold +2.9 ps,
+                        skew 84.0 ps at SS              skew 82.8 ps at SS
+Scan                    20 chains, 22,214 flops         20 chains, 24,535 flops
+SLVT share, top         12.3%                           10.9%
+======================= =============================== ===============================
+
+The own checks ended at status 0 on both revisions (``reset-x``, ``duty``,
+``duty-fault``, ``duty-reads``, ``lane-report``, ``scan-shift``,
+``flat-timing`` and ``layout-checks``, and their ``-final`` counterparts with
+``frame_check``). Flat timing finds no negative slack in any mode or corner of
+either revision, so the mended lane's +4.9 ps ``scan_in[1]`` hold path holds
+with the top's scan driver in place.
+
+``make duty-mutants`` on commit 86fbc33 (the mended RTL) caught all six of its
+mutants, with the findings that it requires, so the gating's power-only
+survivors of the lane's sign-off are answered on the mended RTL too.
+
+The CI dry run of commit 86fbc33 on a clean clone, with an empty HOME and the
+lowest priority beside these runs, ended without an error line in 99 minutes
+(its exit status was not captured).
+
 What was not done
 -----------------
 
-- Neither cluster is signed off on the mended RTL, so the clusters' power,
-  drop, port skew and flat timing on it are not measured. Release 1.1's
-  figures for both clusters come from the RTL before the mend
-  (:doc:`gating-1`).
+- Release 1.1's release run has not been made on the mended RTL; the four
+  levels are signed off step by step in one build folder.
 - The lane's release bar for mutants is open: at a release only the cluster
   testbench counts, and it catches 13 of the lane's 20 control mutants.
-- The mended lane's ``scan_in[1]`` hold path has +4.9 ps; the cluster's flat
-  timing has not judged it yet.
-- ``make duty-mutants`` was not run again on the mended RTL; its patches
-  apply to it unchanged.
+- The clusters' hold at FF is thin (+0.45 and +2.9 ps), on a top scan input
+  that the flow reads better than sign-off.
 - The cluster's mutant 97 (the new term's write-register part in lane 1) and
   103 (a store-queue gate enable during reset) survive the cluster testbench
   and are listed in ``signoff/pending``.

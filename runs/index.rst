@@ -62,6 +62,10 @@ gating-1 final clus.   signoff   +0.8       0         +1.3   0         0     73,
 density-time-1 lane    signoff   +37.3      0         +4.9   0         0     12,772 (die) :doc:`density-time-1` (mended RTL; SIGNOFF PASS; 22.60 mW own power)
 density-time-1 fin. l. signoff   --         --        --     0         1     12,772 (die) :doc:`density-time-1` (first run failed routing: one corner spacing)
 density-time-1 fin. l. signoff   +16.9      0         +10.0  0         0     12,772 (die) :doc:`density-time-1` (route repair; SIGNOFF PASS; 23.65 mW own power)
+density-time-1 cluster signoff   -43.4      -1,175    -5.6   0         0     73,705 (die) :doc:`density-time-1` (first sign-off; slack, slew fail)
+density-time-1 cluster signoff   +27.0      0         +0.45  0         0     73,705 (die) :doc:`density-time-1` (closing round e3dbfee; SIGNOFF PASS)
+density-time-1 fin. c. signoff   -0.19      -0.19     --     0         0     73,705 (die) :doc:`density-time-1` (first sign-off; slack fails)
+density-time-1 fin. c. signoff   +3.8       0         +2.9   0         0     73,705 (die) :doc:`density-time-1` (closing round e3dbfee; SIGNOFF PASS)
 ====================== ========= ========== ========= ====== ========= ===== ============ =====================
 
 WNS and TNS are setup at SS with 5% OCV and 30 ps uncertainty, with ideal

@@ -22,16 +22,18 @@ The full routed pictures are [the base cluster](runs/cluster_signoff.png),
 [the final revision's](runs/cluster_final_signoff.png) and
 [the final revision's lane](runs/lane_final_revision_routed.png).
 
-**Status: release 1.0, signed off; the lane's density-time mend is being
-laid out again at every level.** Commit 77b216f mends the lane's `op_ready`
-look-ahead, which lost one issue cycle after an operation whose group 6 is
-dense and whose group 7 is not (10 cycles an operation for 9 under lane mask
-0x1F111111), and `make density` now holds every operation to its density
-time ([density-time-1](runs/density-time-1.rst)). That RTL change needs new
-layouts of both lanes and both clusters, which this machine builds from an
-empty folder. Both lanes are signed off on it. The base cluster is laid out
-again through its ECO and the final cluster through detailed route, and
-neither is signed off yet. Release 1.1, which gates the clocks of the
+**Status: release 1.0, signed off; the lane's density-time mend is laid out
+again and signed off at all four levels.** Commit 77b216f mends the lane's
+`op_ready` look-ahead, which lost one issue cycle after an operation whose
+group 6 is dense and whose group 7 is not (10 cycles an operation for 9 under
+lane mask 0x1F111111), and `make density` now holds every operation to its
+density time ([density-time-1](runs/density-time-1.rst)). That RTL change
+needed new layouts of both lanes and both clusters, built from an empty
+folder. On them `signoff` gives SIGNOFF PASS at `lane`, `cluster`,
+`lane-final` and `cluster-final`, the clusters after the closing round of
+commit e3dbfee, which splits a high-fanout net on a failing path behind new
+buffers and repairs hold to 8 ps; the project's own checks pass on both
+revisions. Release 1.1, which gates the clocks of the
 twenty register files to cut the workload's power by at least 20% at every
 level ([gating-1](runs/gating-1.rst)), was signed off step by step on the RTL
 before the mend (commits 206a287 and b3a3997); its release run has not been
@@ -118,7 +120,7 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Cluster workload power, release 1.1 | at most 134.5 mW, 20% under release 1.0's 168.16 mW | 102.18 mW (sign-off's 180.18 mW less 78 mW added); derived 102.9 mW from the duty table | `signoff` cluster power and goals, [gating-1](runs/gating-1.rst) | b3a3997 |
 | Cluster at release 1.1, before the density-time mend | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster: 30 passed` on the second tree; setup +28.8 ps SS, hold +5.5 ps FF, port skew 48.6 ps (at most 55.6), mean arrival 403.2 ps, clock slew 20.9 ps TT, drop 1.5823%; own flat timing (setup +6.9 ps, hold +5.5 ps), scan and layout checks pass. The first layout failed on setup (-18.1 ps) and port skew (62.6 ps) | `signoff` cluster --record, `make flat-timing scan-shift layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
 | Lane after the density-time mend | SIGNOFF PASS, own workload power at most 27.98 mW | `SIGNOFF PASS lane: 29 passed`; setup +37.3 ps SS, hold +4.9 ps FF (below the lane's 8 ps on one scan input path, see the open items), drop 0.258%, own workload power 22.60 mW (sign-off's 38.60 mW less 16 mW), mutants 86.7% and 80% with the lane's own benches (65% by the testbench alone); utilization 43.92%, SLVT 26.3% | `signoff` lane --record, `make lane-layout-checks`, [density-time-1](runs/density-time-1.rst) | 77b216f (RTL), d91fca8 (benches) |
-| Cluster after the density-time mend | SIGNOFF PASS, own workload power at most 134.5 mW | not signed off yet: detailed route 0 violations (345,421 um), its ECO routed with 0 violations (the ECO's own estimate: setup +25.3 ps SS, hold +0.1 ps FF), slew round routed clean; the closing round read setup -46.7 ps SS and hold +0.4 ps FF on the extracted layout (its estimate after repair +10.0 ps), stopped on DRT-1231 in its route, and now routes again without the stopping pin's net (commit 55e91ea); that route had 168 violations left in its optimization iterations when the session ended, and the sign-off has not run; the row above holds release 1.1's figures on the RTL before the mend | the flow's route, ECO, slew and closing-round logs, [density-time-1](runs/density-time-1.rst) | 77b216f |
+| Cluster after the density-time mend | SIGNOFF PASS, own workload power at most 134.5 mW | `SIGNOFF PASS cluster: 30 passed` after the closing round of commit e3dbfee; setup +27.0 ps SS, hold +0.45 ps FF, drop VDD 1.58% and VSS 1.43%, own workload power 101.59 mW (sign-off's 179.59 mW less 78 mW); own flat timing (setup +27.0 ps, hold +0.4 ps, skew 84.0 ps at SS), scan (22,214 flops), reset, duty and layout checks pass, SLVT 12.3% at the top. The first sign-off failed on setup -43.4 ps, hold -5.6 ps and slew on the load buffer's 127-load input-enable net | `signoff` cluster --record, `make flat-timing scan-shift layout-checks`, [density-time-1](runs/density-time-1.rst) | e3dbfee |
 | Cluster setup, SS, routed | no negative slack | +6.5 ps | `signoff` cluster, [cluster-close-1](runs/cluster-close-1.rst) | a4f233b |
 | Cluster hold, FF, routed | no negative slack | +7.4 ps | `signoff` cluster | a4f233b |
 | Cluster clock | within sign-off's clock limits | slew 22.9 ps at TT, port skew 24.7 ps at SS, mean arrival 419.2 ps at SS | `signoff` cluster clocks | a4f233b |
@@ -153,7 +155,7 @@ that for the base on the first outline, in 2 h 28 min and 2 h 10 min.
 | Cluster workload power, release 1.1 | at most 138.8 mW, 20% under release 1.0's 173.52 mW | 107.21 mW (sign-off's 185.21 mW less 78 mW added) | `signoff` cluster-final power and goals, [gating-1](runs/gating-1.rst) | b3a3997 |
 | Cluster at release 1.1, before the density-time mend | SIGNOFF PASS, drop at most 2.5% with the added register-file power | `SIGNOFF PASS cluster-final: 30 passed`; setup +0.8 ps SS, hold +1.3 ps FF, port skew 34.1 ps, mean arrival 407.7 ps, clock slew 26.3 ps TT, drop 1.6211%; own flat timing (the same worst paths), scan, frame and layout checks pass | `signoff` cluster-final --record, `make flat-timing-final scan-shift-final final-layout-checks`, [gating-1](runs/gating-1.rst) | b3a3997 |
 | Lane after the density-time mend | SIGNOFF PASS, own workload power at most 28.78 mW | `SIGNOFF PASS lane-final: 29 passed` after the route repair; setup +16.9 ps SS, hold +10.0 ps FF, drop 0.262%, own workload power 23.65 mW (39.65 mW less 16 mW), mutants 86.7% and 85%; utilization 47.15%, SLVT 26.6%, `frame_check` pass. The first layout failed only `routing` (one Corner Spacing on M3) | `signoff` lane-final --record, [density-time-1](runs/density-time-1.rst) | 77b216f (RTL), e14605e (route repair) |
-| Cluster after the density-time mend | SIGNOFF PASS | not signed off yet: tree and global route on the repaired final lane's views with no overflow (455,129 um), detailed route 0 violations (385,151 um) | [density-time-1](runs/density-time-1.rst) | e14605e |
+| Cluster after the density-time mend | SIGNOFF PASS, own workload power at most 138.8 mW | `SIGNOFF PASS cluster-final: 30 passed` (`frozen` included) after the closing round of commit e3dbfee; setup +3.8 ps SS, hold +2.9 ps FF, drop VDD 1.62% and VSS 1.46%, own workload power 107.14 mW (185.14 mW less 78 mW); own flat timing (setup +2.0 ps on a top-to-lane store path, hold +2.9 ps), scan (24,535 flops), `frame_check`, reset, duty and layout checks pass, SLVT 10.9% at the top. The first sign-off failed on setup -0.19 ps at one endpoint | `signoff` cluster-final --record, `make flat-timing-final scan-shift-final final-layout-checks`, [density-time-1](runs/density-time-1.rst) | e3dbfee |
 | Top size | at most 36,000 synthesized cells | 35,127 | `cluster-final-synth` | fa8caee |
 | Cluster layout | routed and signed off | global route +30.2 ps, no overflow; detailed route 0 violations (73 min); the ECO routed clean; the closing round moved one clock pin and resized 12 cells, routed clean | [cluster-grid-3](runs/cluster-grid-3.rst), [cluster-close-1](runs/cluster-close-1.rst) | 1f85e14 |
 | Cluster static IR drop | 2.25% | VDD 1.4706%, VSS 1.8531% (columns on the mesh alone had read VSS 2.3679% before the ECO, fixed by M6 at M8's pitch) | `signoff` cluster-final ir | a4f233b |
@@ -170,12 +172,24 @@ The sizing choice and the counts for one, two and three slots are in
 
 ## Open items and known weaknesses
 
-- The density-time mend (commit 77b216f) is laid out again and signed off at
-  both lanes only so far. The base cluster's closing round, the
-  final cluster's ECO chain and both clusters' sign-offs and own checks are
-  still to run ([density-time-1](runs/density-time-1.rst)). Release 1.1 is not
-  made: its clean release run (about five and a half hours at `make -j2`) has
-  not been made, and it now waits for all four levels on the mended RTL.
+- Release 1.1 is not made. Its clean release run (about five and a half
+  hours at `make -j2` on release 1.0's flow) waits; all four levels are now
+  signed off on the mended RTL, step by step in one build folder
+  ([density-time-1](runs/density-time-1.rst)).
+- The mended clusters pass sign-off with thin hold at FF: +0.45 ps at the base
+  and +2.9 ps at the final revision, both from the top's `scan_in[17]` into a
+  scan input (of the store queue's and of the mask unit's registers). The
+  final cluster's setup is +3.8 ps at sign-off, on the endpoint
+  `u_cmp/u_add/s1_shift[1]` that has been its worst since the third grid, and
+  +2.0 ps in flat timing, on a path from the store queue into lane 3. The
+  closing round repairs hold to 8 ps by the flow's own extraction, which reads
+  these scan inputs better than sign-off does.
+- The closing round of commit e3dbfee splits a net of more than 32 loads on a
+  path under its 25 ps setup margin behind new buffers. It found the base
+  cluster's 127-load input-enable net of the load buffer, which the ECO's slew
+  repair had only fed through two BUFx24 in series, and sign-off's extraction
+  reads such a net 25 to 35% slower than the flow's. The split is made in the
+  closing round, after routing, not at placement.
 - At release 1.1's lane mutants bar, only the cluster testbench counts: it
   catches 13 of the lane's 20 control mutants (65%, against 70%) once the
   mend's look-ahead term entered the draw. The lane's own benches, which
@@ -186,8 +200,8 @@ The sizing choice and the counts for one, two and three slots are in
 - The mended lane's worst hold path at FF is `scan_in[1]` into a slot's scan
   input, at +4.9 ps, under the 8 ps that the lane keeps for flat timing at the
   top; every internal path has at least +11.2 ps. The cluster's flat timing
-  judges that path with the top's scan driver in place; it has not run yet on
-  the mended layouts.
+  on the mended layouts, with the top's scan driver in place, finds no
+  negative slack across the hierarchy (worst hold +0.4 ps, on a top path).
 - Sign-off's routing check found one Corner Spacing on M3 in the first final
   lane on the mended RTL that the detailed router had not counted. The final
   lane's ECO stage now routes the two nets again
@@ -220,7 +234,8 @@ The sizing choice and the counts for one, two and three slots are in
 - The gating's power-only mutants (lane mutants 0, 14, 15, 98 and 105 of the
   sign-off run on the mended RTL, 0, 14, 15, 97 and 103 before it) survive the
   bench, which cannot see power at the ports. `make duty-mutants` shows the
-  duty test catching each (its patches keep the earlier numbers); mutant 109
+  duty test catching each, on the mended RTL too (commit 86fbc33; its patches
+  keep the earlier numbers and apply unchanged); mutant 109
   (107 before, an extra even-bank read that the workload never triggers) is
   answered by a bank-read check on other bench runs (see `signoff/pending`).
 - Release run 1 was not one uninterrupted make: a scheduling fault (two

@@ -355,7 +355,8 @@ while other runs shared the machine (commit b67acb0). With the duty tests,
 a clean run of commit 48a4a96 took 47 minutes beside two cluster ECO routes,
 one of commit b3a3997 41 minutes beside two cluster routes, and one of
 commit e14605e, with the density tests, 75 minutes beside a cluster ECO, a
-cluster route and a lane sign-off.
+cluster route and a lane sign-off, and one of commit e3dbfee 77 minutes at a
+low priority beside two cluster routes and sign-offs.
 
 `make signoff` builds both revisions at both levels from the committed files
 to GDS, writes the lanes' views, runs `signoff` at each (`lane`, `cluster`,
